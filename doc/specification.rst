@@ -1,0 +1,526 @@
+Zunyite-IMD specification
+=========================
+
+Zunyite-IMD chooses the intra 4x4 prediction mode of every 4x4 luma block of
+the encoder, quantizes the residual and reconstructs the block. It is the only
+intra 4x4 engine of a chip that encodes up to sixteen D1 streams or three
+1080p30 streams. It is closed as one flat hardened block, ``zunyite_imd``, in
+IHP SG13G2 at 133 MHz, with nine SRAM macros. The ports, registers and port
+timing are in :doc:`interface`. This page gives the algorithms, the schedule,
+the memories, the clocks and the floorplan that the RTL, the reference model
+and the testbench follow.
+
+Units and data flow
+-------------------
+
+Data flows west to east. A block's reconstructed edge pixels flow back from
+the inverse path to the prediction generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingest
+     - ``ingest``
+     - Accepts descriptors and pixel beats, checks framing and descriptors, forms pairs, writes the free half of the input buffer
+   * - Input buffer
+     - ``inbuf``
+     - Two-port 256x32 macro used as ping-pong. Address bit 7 selects the half, bit 6 the macroblock (A or B), bits 5:0 the pixel beat
+   * - Scheduler
+     - ``sched``
+     - Starts pairs, counts slots, issues block starts, source reads and neighbor reads and writes at fixed cycles
+   * - Neighbor store
+     - ``nbr_store``
+     - Six neighbor banks with bank select and read register, the mode memory, the context memory, write-back staging
+   * - Block path
+     - ``block_path``
+     - Groups the per-block datapath below and its output formatters
+   * - Prediction generator
+     - ``pred_gen``
+     - Holds the neighbors of both macroblocks of a pair and builds the nine intra 4x4 predictions
+   * - Cost lanes
+     - ``cost_lane`` x ``MODE_LANES``
+     - SAD of one mode plus its mode-bit cost
+   * - Mode selector
+     - ``mode_sel``
+     - Lowest cost, most probable mode, mode coding
+   * - Forward path
+     - ``fwd_quant``
+     - Residual, forward integer transform, quantizer
+   * - Inverse path
+     - ``inv_recon``
+     - Dequantizer, inverse transform, reconstruction, edge pixels
+   * - Output formatters
+     - ``coef_out``, ``recon_out``
+     - Drive the two east streams
+   * - Configuration
+     - ``axi_regs``
+     - AXI4-Lite register file on ``axi_clk``
+   * - Wrappers
+     - ``sram_*``, ``clock_gate``, ``reset_sync``
+     - Every macro, clock gate and synchronizer sits behind one
+
+Slots and pairs
+---------------
+
+The core works on pairs of independent macroblocks, A and B, so that each
+block's neighbors are reconstructed by the time the next block of the same
+macroblock starts. The rules that form pairs and the port timing are in
+:doc:`interface`. A slot lasts ``SLOT`` cycles: 8 with nine cost lanes, 12
+with five. Slot ``s`` of a pair starting in cycle ``S`` starts in cycle
+``T = S + SLOT x s`` and runs block ``s / 2`` of A (even ``s``) or of B
+(odd ``s``).
+
+Within a slot, cycle ``c`` is ``T + c``. Work for the block of slot ``s + 1``
+is prepared in the last four cycles of slot ``s``: its four source words are
+read from the input buffer in cycles ``SLOT - 4`` to ``SLOT - 1``, and the
+neighbor fields it needs first are read in cycles ``SLOT - 4`` and
+``SLOT - 3``. For slot 0 these four cycles are the four cycles between the
+pair's last beat and its start, which is why a pair starts five cycles after
+its last beat.
+
+.. list-table:: Block timing, nine lanes (add 4 from the selection on with five lanes)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle from ``T``
+     - Event
+   * - -4 to -1
+     - Source words read, first neighbor fields read and loaded
+   * - 0
+     - ``blk_start``: source pixels and neighbors are sampled
+   * - 0 to 9
+     - Prediction, SAD and cost, selection, residual, forward transform and quantization
+   * - 10 to 13
+     - Coefficient rows 0-3 leave
+   * - 13
+     - Edge pixels written to the neighbor registers, the edge bus is valid, row 0 of the reconstruction leaves
+   * - 14 to 16
+     - Reconstructed rows 1-3 leave. Writes of finished neighbor fields in cycles 14 and 15
+   * - 16
+     - Next block of the same macroblock starts
+
+The edge pixels are needed by the next block of the same macroblock two slots
+later, in cycle 16 (24 with 12-cycle slots). They are written in cycle 13
+(17), which leaves two cycles (six) of margin. The testbench reads the loop at
+the port as 14 cycles (18) against a limit of 16 (24).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A full pair takes 130 beats. With beats back to back the first beat is
+accepted in cycle ``F``, the last in ``F + 129``, and the pair starts in
+``S = F + 134``. Slot 31 starts in ``S + 31 x SLOT`` and its last
+reconstructed row leaves 16 cycles later (20). The pair latency is therefore
+``134 + 31 x 8 + 16 = 398`` cycles with nine lanes and
+``134 + 31 x 12 + 20 = 526`` with five, against limits of 410 and 538.
+
+To keep pairs back to back, the window of pair ``n + 1`` opens in cycle
+``S + 122`` of pair ``n``. Its last beat then arrives in ``S + 251`` and it
+starts in ``S + 256``, exactly when pair ``n`` has used its 32 slots. With
+12-cycle slots the window opens in ``S + 250`` and the pairs start every 384
+cycles. The pixel input is then busy 130 of every 256 cycles, and the core
+produces one macroblock every 128 cycles (192), the rate that sixteen D1
+streams or three 1080p30 streams need at 133 MHz (nine lanes) and sixteen D1
+or two 1080p30 streams need with five lanes.
+
+A macroblock that runs alone, because its successor depends on it or because
+it has ``single`` set, leaves its last row 325 cycles after its first beat.
+One context on its own therefore runs at 256 cycles per macroblock.
+
+Block path
+----------
+
+``block_path`` takes one block per slot and returns its coefficients, its
+reconstruction and its edge pixels. It holds a register set for each of the
+two macroblocks of a pair, selected by ``mb`` (0 for A, 1 for B). All signals
+are on ``clk``.
+
+.. list-table:: ``block_path`` ports
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``mb_setup_valid``, ``mb_setup_mb``
+     - 1, 1
+     - Loads the macroblock parameters below into register set ``mb``
+   * - ``mb_setup_context``, ``mb_setup_qp``, ``mb_setup_avail``
+     - 4, 6, 4
+     - Context, QP, and availability ``{topleft, topright, top, left}``
+   * - ``bank_load_valid``, ``bank_load_mb``, ``bank_load_field``, ``bank_load_data``
+     - 1, 1, 2, 64
+     - A neighbor row word: 0 top pixels 0-7, 1 top pixels 8-15, 2 top-right (pixels 16-19 in bits 31:0)
+   * - ``ctx_load_valid``, ``ctx_load_mb``, ``ctx_load_field``, ``ctx_load_data``
+     - 1, 1, 2, 64
+     - A context word: 0 left rows 0-7, 1 left rows 8-15, 2 corner and modes 5 and 7, 3 modes 13 and 15
+   * - ``mode_load_valid``, ``mode_load_mb``, ``mode_load_field``, ``mode_load_data``
+     - 1, 1, 1, 16
+     - The mode field of the column above: field 0 takes modes 10 and 11, field 1 modes 14 and 15, both from the same 16 bits
+   * - ``blk_start``, ``blk_mb``, ``blk_index``, ``blk_src``
+     - 1, 1, 4, 128
+     - Starts a block in cycle ``T``. ``blk_src`` holds pixel ``(x, y)`` at bits ``8(4y+x)+7 : 8(4y+x)``
+   * - ``coef_out_*``, ``recon_out_*``
+     - 
+     - The two east streams, registered, as in :doc:`interface`
+   * - ``edge_valid``, ``edge_mb``, ``edge_block``, ``edge_mode``
+     - 1, 1, 4, 4
+     - Valid in cycle ``T + 13`` (``T + 17``) for every block, with the chosen mode 0-8
+   * - ``edge_bottom``, ``edge_right``
+     - 32, 32
+     - Reconstructed row 3 (pixel ``x`` at bits ``8x+7:8x``) and column 3 (pixel ``y`` at ``8y+7:8y``)
+
+A load is applied at the end of its cycle. Macroblock parameters are sampled
+at ``blk_start`` and travel with the block, so a register set can be set up for
+the next pair while the last block of the previous macroblock is still in the
+pipeline. The edge write of block 15 is not applied to the neighbor
+registers, since loads for the next macroblock may already have arrived.
+
+Prediction
+----------
+
+The nine predictions follow ITU-T H.264, clause 8.3.1.2, from the neighbors
+``M`` (top-left), ``A`` to ``H`` (top and top-right) and ``I`` to ``L`` (left)
+of the block. Only reconstructed pixels are used. For block ``(bx, by)`` of
+the macroblock (``x = 4 bx``, ``y = 4 by``):
+
+.. list-table:: Neighbor availability
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Neighbors
+     - Available when
+   * - Left ``I-L``
+     - ``bx > 0``, else ``avail_left``
+   * - Top ``A-D``
+     - ``by > 0``, else ``avail_top``
+   * - Top-right ``E-H``
+     - Never for blocks 3, 7, 11, 13 and 15. ``avail_topright`` for block 5. ``avail_top`` for blocks 0, 1 and 4. Always for the rest
+   * - Top-left ``M``
+     - ``bx > 0`` and ``by > 0``; ``avail_left`` if ``bx = 0 < by``; ``avail_top`` if ``by = 0 < bx``; ``avail_topleft`` for block 0
+
+Where the top is available and the top-right is not, ``E`` to ``H`` are all
+equal to ``D``. Mode 0 (vertical), 3 (diagonal down left) and 7 (vertical
+left) need the top. Mode 1 (horizontal) and 8 (horizontal up) need the left.
+Modes 4, 5 and 6 need the top, the left and the top-left. Mode 2 (DC) is always
+available and uses ``(sum of A-D and I-L + 4) >> 3``, ``(sum + 2) >> 2`` of
+whichever side is available, or 128.
+
+Within a macroblock the generator keeps, for each register set, the loaded top
+row (pixels 0-15, top-right 16-19 and the corner ``M``), the loaded left
+column, and the bottom row and right column of every finished block, in the
+positions that the later blocks of the decoding order read.
+
+Cost and mode selection
+-----------------------
+
+The cost of an available mode is its SAD over the 16 pixels plus
+``lambda(QP)`` times its mode bits, 1 for the most probable mode and 4 for any
+other:
+
+``cost = SAD + lambda x (mode == mpm ? 1 : 4)``
+
+``lambda(QP)`` is entry ``max(0, QP - 12)`` of this table, the usual SAD-domain
+multiplier of H.264 encoders:
+
+::
+
+   1 1 1 1 2 2 2 2 3 3 3 4 4 4 5 6 6 7 8 9 10 11 13 14 16 18 20 23 25 29
+   32 36 40 45 51 57 64 72 81 91
+
+The most probable mode is 2 when the left or the top block lies in a
+macroblock that is not available. Otherwise it is the lower of the two
+neighbor blocks' modes. A neighbor block inside the macroblock is block
+``(bx - 1, by)`` or ``(bx, by - 1)``. Outside it, the left neighbor is block
+5, 7, 13 or 15 of the left macroblock (``by`` = 0 to 3), and the top neighbor
+is block 10, 11, 14 or 15 of the macroblock above (``bx`` = 0 to 3).
+
+The lowest cost wins, and of equal costs the lower mode number wins.
+``prev_intra4x4_pred_mode_flag`` is 1 when the winner is the most probable mode.
+Otherwise ``rem_intra4x4_pred_mode`` is the mode itself below the most probable
+mode and the mode minus one above it.
+
+With nine lanes each lane computes one mode in one pass. With five lanes modes
+0-4 go through the lanes first and modes 5-8 four cycles later, and the
+selection is made over both passes.
+
+Transform and quantization
+--------------------------
+
+The residual ``X = source - prediction`` of the chosen mode is transformed with
+the H.264 forward core transform ``W = C X C^T``, where the rows of ``C`` are
+``(1, 1, 1, 1)``, ``(2, 1, -1, -2)``, ``(1, -1, -1, 1)`` and
+``(1, -2, 2, -1)``. Row ``i`` and column ``j`` of ``W`` are the vertical and
+horizontal frequency.
+
+The level of each coefficient is
+
+``Z = sign(W) x ((|W| x MF + f) >> qbits)``, with ``qbits = 15 + QP / 6`` and
+``f = floor(2^qbits / 3)`` (intra rounding).
+
+``MF`` and the dequantization scale ``V`` depend on ``QP mod 6`` and on the
+position class: class a where ``i`` and ``j`` are both even, class b where both
+are odd, class c otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - QP mod 6
+     - MF a
+     - MF b
+     - MF c
+     - V a
+     - V b
+     - V c
+   * - 0
+     - 13107
+     - 5243
+     - 8066
+     - 10
+     - 16
+     - 13
+   * - 1
+     - 11916
+     - 4660
+     - 7490
+     - 11
+     - 18
+     - 14
+   * - 2
+     - 10082
+     - 4194
+     - 6554
+     - 13
+     - 20
+     - 16
+   * - 3
+     - 9362
+     - 3647
+     - 5825
+     - 14
+     - 23
+     - 18
+   * - 4
+     - 8192
+     - 3355
+     - 5243
+     - 16
+     - 25
+     - 20
+   * - 5
+     - 7282
+     - 2893
+     - 4559
+     - 18
+     - 29
+     - 23
+
+The levels leave row by row, ``Z[i][0..3]`` on beat ``i``. ``coded`` is 1 when
+any level is non-zero. The largest level is 3672 (QP 0), so 16 bits hold every
+level.
+
+Dequantization gives ``D = (Z x V) << (QP / 6)``, which always fits 16 bits
+signed for levels made by this quantizer. The inverse transform follows
+H.264, clause 8.5.12.2: each row ``i`` first,
+
+::
+
+   e0 = d0 + d2          f0 = e0 + e3
+   e1 = d0 - d2          f1 = e1 + e2
+   e2 = (d1 >> 1) - d3   f2 = e1 - e2
+   e3 = d1 + (d3 >> 1)   f3 = e0 - e3
+
+then the same on each column of the result, and ``r = (h + 32) >> 6`` with
+arithmetic shifts. The reconstruction is ``clip(prediction + r, 0, 255)``.
+Intermediate values stay within 20 bits signed.
+
+Neighbor memories
+-----------------
+
+Neighbor state is kept per neighbor context (0-15): a stream, or one slice of a
+stream encoded at the same time as its other slices. Each context has a base
+column and a width in macroblocks. A macroblock's global column is
+``g = base + mb_x``, below 768.
+
+Bank map
+~~~~~~~~
+
+The neighbor rows hold the bottom row of the last macroblock written at each
+global column: 16 pixels in two 64-bit words, word ``w = 2g + h`` holding pixels
+``8h`` to ``8h + 7`` (pixel ``8h + i`` at bits ``8i+7:8i``). The 1536 words lie
+on six RM_IHPSG13_1P_256x64 banks in three pairs, each pair replacing one
+512x64 macro of the withdrawn layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Selects
+   * - ``w[10:9]``
+     - Bank pair 0-2
+   * - ``w[8]``
+     - Bank within the pair (upper bank 0, lower bank 1)
+   * - ``w[7:0]``
+     - Row in the bank
+
+Bank ``b = 2 w[10:9] + w[8]`` is instance ``u_bank<b>``. The pair select and
+bank select are registered with the address. Each pair's two outputs go
+through a per-bit 2:1 select in the channel between them, and the three
+results through a 3:1 select ahead of the read register, so a read still takes
+one cycle from address to read register. The banks' bit masks are tied high,
+since whole words are written. BIST inputs are tied inactive and ``A_DLY`` is
+tied high.
+
+The mode memory (RM_IHPSG13_1P_256x48) holds, for column ``g``, the modes of
+blocks 10, 11, 14 and 15 at address ``g[7:0]`` in field ``g[9:8]`` (bits
+``16f+15:16f``): mode 10 in bits 3:0, 11 in 7:4, 14 in 11:8 and 15 in 15:12 of
+the field. Writes use the bit mask.
+
+The context memory (RM_IHPSG13_1P_64x64) gives context ``c`` the words
+``4c`` to ``4c + 3``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Word
+     - Contents, as written by the last macroblock of the context
+   * - 0
+     - Right column rows 0-7 (row ``y`` at bits ``8y+7:8y``)
+   * - 1
+     - Right column rows 8-15
+   * - 2
+     - Bits 7:0 the last pixel of its top neighbor row, which is the next macroblock's corner. Bits 11:8 mode of block 5, bits 15:12 mode of block 7
+   * - 3
+     - Bits 3:0 mode of block 13, bits 7:4 mode of block 15
+
+The input buffer (RM_IHPSG13_2P_256x32) is written by port A from the ingest
+and read by port B for the slots. Pixel beat ``i`` of macroblock ``m`` (0 for
+A, 1 for B) of a pair in half ``h`` lies at address ``128h + 64m + i``. Row
+``r`` of block ``(bx, by)`` is beat ``4(4by + r) + bx``.
+
+Neighbor memory schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each field is written as soon as the block that finishes it ends, and read in
+the slot before the first block that needs it. Writes take cycles 14 and 15
+after the producing block's start (cycles 6 and 7 of the following slot, or
+``T + 18`` and ``T + 19`` with 12-cycle slots), reads cycles ``SLOT - 4`` and
+``SLOT - 3`` of the slot before the consumer. Neither the mode memory nor the
+context memory nor the banks ever see a read and a write in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 14 18
+
+   * - Field
+     - Producer
+     - Written (cycle of pair)
+     - Consumer
+     - Read before
+     - Least margin
+   * - Bank word ``2g``, top pixels 0-7
+     - block 11
+     - ``16 x 11 + 8p + 14``
+     - block 0
+     - slot 0 (``256 - 4``)
+     - 54
+   * - Bank word ``2g + 1``, top pixels 8-15
+     - block 15
+     - ``16 x 15 + 8p + 14``
+     - block 4
+     - slot 8
+     - 54
+   * - Bank word ``2g + 2``, top-right
+     - block 11 of column ``g + 1``
+     - as word ``2g``
+     - block 5
+     - slot 10
+     - 134
+   * - Mode field, modes 10 and 11
+     - block 11
+     - ``16 x 11 + 8p + 14``
+     - block 0
+     - slot 0
+     - 54
+   * - Mode field, modes 14 and 15
+     - block 15
+     - ``16 x 15 + 8p + 14``
+     - block 4
+     - slot 8
+     - 54
+   * - Context words 0 and 2
+     - block 7
+     - ``16 x 7 + 8p + 14``, ``+ 15``
+     - blocks 0 and 2
+     - slot 0
+     - 118
+   * - Context words 1 and 3
+     - block 15
+     - ``16 x 15 + 8p + 14``, ``+ 15``
+     - blocks 8 and 10
+     - slot 16
+     - 118
+
+Pairs are independent, so the closest producer and consumer are B of pair
+``n`` (``p = 1``) and A of pair ``n + 1``, which starts 256 cycles later. The
+margin column gives the cycles from that write to that read with pairs back to
+back. It is larger with 12-cycle slots. No read ever has to wait
+for a write, so the store has no interlock: a simulation assertion in
+``nbr_store`` checks that no word is read while its write is still staged.
+The corner written after block 7 is pixel 15 of the macroblock's top neighbor
+row, read with word ``2g + 1`` before block 4.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 7.5 ns
+     - Everything but the register file
+   * - ``axi_clk``
+     - 15 ns, ``clk`` divided by two outside, rising edges aligned
+     - ``axi_regs`` register file and its AXI handshake
+
+Both clocks are timed as synchronous clocks: there is no clock group and no
+synchronizer between them. Paths from ``axi_clk`` to ``clk`` and back are
+ordinary single-cycle paths of the faster clock's edges. A write reaches the
+core as a command register on ``axi_clk`` that is 1 for exactly one
+``axi_clk`` cycle; the core acts on its rising edge, so the command acts once
+although it lasts two ``clk`` cycles. Counters, sticky flags and working
+copies stay on ``clk``, so no single-cycle event is lost.
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain,
+each through a two-stage ``reset_sync`` on its own clock. The core also
+synchronizes ``axi_rst_n`` into ``clk`` and loads a context copy only when that
+synchronized reset has been released for two cycles. An ``axi_rst_n``
+assertion therefore reaches the copy's load enable at the same edge at which it
+clears the register file, and a copy loaded at that edge is marked disabled, so
+no copy holds a mix of old and reset bits as a valid configuration.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz; the chip bypasses its
+divider in test mode, so ``axi_clk`` comes at the same rate. Every flop is a
+scan flop in one of eight chains. Chains 0-6 are on ``clk`` and chain 7 on
+``axi_clk``, and no chain ends on a synchronizer's first stage. Clock gates
+are sg13g2_slgcp_1 behind ``clock_gate``, with the test enable on
+``scan_en``, one for each register group that loads once per slot or per
+pair.
+
+Sizing
+------
+
+``MODE_LANES`` is 9 or 5. Six to eight lanes need the same two passes and
+12-cycle slot as five, so they only add area. The value is chosen after the
+first synthesis as the one whose cell count lies nearer to 32,000 instances,
+and the testbench limits follow the slot (128, 410 and 16 cycles with nine
+lanes, 192, 538 and 24 with five).
