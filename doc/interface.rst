@@ -200,7 +200,8 @@ row 0 on the reconstructed stream minus ``T``, plus one: 14 cycles (18 with
 coefficient stream minus 10 (minus 14).
 
 The pair latency is the cycle of the pair's last output beat minus the cycle of
-its first accepted beat. With beats back to back it is 398 cycles (526 with
+its first accepted beat, which is A's descriptor, or A's first pixel beat when
+A's descriptor closed the previous pair. With beats back to back it is 398 cycles (526 with
 12-cycle slots). In steady state pairs start every 256 cycles (384), which is
 128 (192) cycles per macroblock.
 
@@ -220,7 +221,13 @@ Framing and descriptor errors
    * - Context not enabled in its working copy, width 0, ``mb_x`` not below the width, base plus width above 768, ``qp`` above 51, ``avail_left`` or ``avail_topleft`` with ``mb_x`` 0, or ``avail_topright`` with ``mb_x`` equal to the width minus one
      - The macroblock is dropped after its 64 pixel beats. ``CONFIG_ERRORS`` counts one. A dropped macroblock takes no place in a pair
    * - A dropped candidate for B
-     - The window stays open and the next macroblock is the candidate
+     - The window stays open and the next macroblock is the candidate. A candidate with a descriptor error is not tested for dependency
+   * - A dependent candidate that then has a framing error
+     - A's pair is already closed. The candidate is dropped and the next macroblock opens the next pair
+   * - A framing error in a macroblock that also has a descriptor error
+     - Counted once, in ``FRAMING_ERRORS``
+   * - ``single`` on a macroblock that becomes B
+     - No effect
 
 A dropped macroblock changes no memory and no working copy, except that a
 descriptor with ``first`` set always loads the working copy before it is
@@ -352,7 +359,7 @@ Conflicts on one resource
    * - Requests that meet
      - Outcome
    * - Neighbor read and write of one SRAM word
-     - Cannot occur. Reads and writes use fixed cycles of each slot, and a word is always written at least 54 cycles before its first read (see :doc:`specification`, Neighbor memory schedule). A simulation assertion checks it
+     - Cannot occur. Reads and writes use fixed cycles of each slot, and a word is always written at least 6 cycles before its first read (see :doc:`specification`, Neighbor memory schedule). A simulation assertion checks it
    * - AXI write of ``CONTEXT[c]`` and the core loading its copy
      - The copy gets the old value when both happen in the same ``clk`` cycle, the new value after
    * - AXI read and write of one register in one cycle

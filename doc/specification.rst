@@ -320,8 +320,8 @@ are odd, class c otherwise.
      - 23
 
 The levels leave row by row, ``Z[i][0..3]`` on beat ``i``. ``coded`` is 1 when
-any level is non-zero. The largest level is 3672 (QP 0), so 16 bits hold every
-level.
+any level is non-zero. The largest level is 1632 (a flat residual of 255 at
+QP 0), so 16 bits hold every level.
 
 Dequantization gives ``D = (Z x V) << (QP / 6)``, which always fits 16 bits
 signed for levels made by this quantizer. The inverse transform follows
@@ -432,9 +432,9 @@ context memory nor the banks ever see a read and a write in one cycle.
    * - Bank word ``2g + 1``, top pixels 8-15
      - block 15
      - ``16 x 15 + 8p + 14``
-     - block 4
-     - slot 8
-     - 54
+     - block 1 (top-right)
+     - slot 2
+     - 6
    * - Bank word ``2g + 2``, top-right
      - block 11 of column ``g + 1``
      - as word ``2g``
@@ -469,11 +469,15 @@ context memory nor the banks ever see a read and a write in one cycle.
 Pairs are independent, so the closest producer and consumer are B of pair
 ``n`` (``p = 1``) and A of pair ``n + 1``, which starts 256 cycles later. The
 margin column gives the cycles from that write to that read with pairs back to
-back. It is larger with 12-cycle slots. No read ever has to wait
+back. It is larger with 12-cycle slots. The tightest field is the second top
+word, which block 1 needs for its top-right pixels. It is written six cycles
+before it is read when the macroblock above was B of the previous pair, as in
+a frame one macroblock wide. No read ever has to wait
 for a write, so the store has no interlock: a simulation assertion in
 ``nbr_store`` checks that no word is read while its write is still staged.
 The corner written after block 7 is pixel 15 of the macroblock's top neighbor
-row, read with word ``2g + 1`` before block 4.
+row, read with word ``2g + 1`` before block 1, whether or not the top is
+available.
 
 Clocks, resets and modes
 ------------------------

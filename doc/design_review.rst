@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed before design work against the product requirements by
+reviewers who had no part in it. Each fault below was shown with a failing
+case, and the plan was fixed as stated. The last column gives the test or run
+that covers the fault and its state in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 28 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - DR-1
+     - Serious
+     - Pairs sent back to back: pair 1 fills the free half in cycles 130-259 but cannot start before 389, so its last beat leaves about 522 cycles after its first pixel (limit 410).
+     - The ingest opens the window for the next pair in cycle ``S + 122`` (``S + 250`` with 12-cycle slots), and a pair starts five cycles after its last beat.
+     - Bench run ``workload`` checks every pair's latency against 410 and measures cycles per macroblock in the same run, on RTL. On the final netlist: not run yet.
+   * - DR-2
+     - Serious
+     - Two consecutive macroblocks of one context run as two singles: B's last block leaves about 652 cycles after A's first pixel.
+     - A dependent pair is never formed. A runs alone with idle partner slots and the waiting macroblock opens the next pair.
+     - Bench run ``one_context`` (frames one, two and three macroblocks wide) checks every beat and every latency.
+   * - DR-3
+     - Serious
+     - One 1080p stream in two slices: both slices write column 5 and the stream's left-column words, so the next rows predict from the other slice.
+     - Neighbor rows, mode fields and context words are kept per neighbor context, each with its own base column and width. The east sidebands carry the context.
+     - Bench run ``slices`` checks one stream sent as two concurrent slices in two contexts.
+   * - DR-4
+     - Serious
+     - The worst neighbor bit travels about 1.45 mm to read registers drawn at bank 0's height and leaves about zero slack after the 5.24 ns access.
+     - The 3:1 select, read registers and ``pred_gen`` sit level with channel 1, so the worst path is about 1.1 mm. The budget is derived from Liberty figures in :doc:`specification`. Earlier bank clocks are the reserve.
+     - Placed timing at the slow corner with scan, OCV and uncertainty lists every bank-to-read-register path (runs/).
+   * - DR-5
+     - Serious
+     - A context's macroblock is B of one pair and its successor A of the next. One context word held the corner and block 15's mode, written after cycle 254, while the successor needs it in cycle 256.
+     - Fields are grouped by producer and consumer. The table in :doc:`specification` (Neighbor memory schedule) shows a margin of at least 54 cycles for every field.
+     - Bench run ``b_then_a`` checks every beat and 128 cycles per macroblock.
+   * - DR-6
+     - Serious
+     - ``axi_rst_n`` alone in mid-pair clears every base and width, and the core reads them directly, so all live contexts write columns 0-44 over one another.
+     - The core uses ``clk`` copies loaded at each context's first descriptor. A copy loads only when the synchronized AXI reset has been released for two cycles.
+     - Bench runs with ``axi_rst_n`` alone in mid-pair, a ``CONTEXT`` write in mid-frame, and an AXI access in the first cycle after the reset ends.
+   * - DR-7
+     - Serious
+     - Eight lanes come nearest 32,000 instances but drop the third 1080p30 stream and cost more than five lanes for the same 12-cycle slot.
+     - ``MODE_LANES`` is nine or five, chosen by the cell count after the first synthesis. The bench limits follow the slot.
+     - Synthesis counts at nine and five lanes in runs/.
+   * - DR-8
+     - Minor
+     - ``coef_out_mode`` carried the mode only, so the coder could not code prev_intra4x4_pred_mode_flag for block 5.
+     - ``coef_out_mode`` carries the flag and rem_intra4x4_pred_mode.
+     - Every bench run compares the field with the model.
+   * - DR-9
+     - Minor
+     - Four reconstructed rows need four beats, but the plan gave them two cycles.
+     - Row 0 leaves in the cycle the edge pixels are written, rows 1-3 in the next three cycles.
+     - Run ``workload`` prints ``recon_loop_cycles`` from the port.
+   * - DR-10
+     - Minor
+     - The bank column with the context memory is about 1,080-1,140 um high, and the context memory's pins faced the north edge.
+     - Height restated. The context memory is R0 above bank 0 with its own channel.
+     - Floorplan check in CI.
+   * - DR-11
+     - Minor
+     - A single-cycle core event can fall between ``axi_clk`` edges, and a write strobe of one ``axi_clk`` cycle lasts two ``clk`` cycles.
+     - Counters stay on ``clk``, and AXI commands reach the core as single-cycle pulses.
+     - Bench run ``axi`` checks counters after back-to-back events and that a command acts once.
+   * - DR-12
+     - Minor
+     - With the divider outside the block, ``axi_clk`` would shift at 12.5 MHz while the constraints say 25 MHz.
+     - The integration notes require the chip to bypass its divider in test mode.
+     - Scan shift simulation with both clocks at 40 ns: not written yet.

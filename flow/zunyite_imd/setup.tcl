@@ -1,0 +1,87 @@
+# Zunyite-IMD flow settings
+
+# Design
+set design zunyite_imd
+set mode_lanes 9
+set threads 8
+set build_dir build/zunyite_imd
+set report_dir $build_dir/reports
+
+# Kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Released SRAM views, without the withdrawn macro
+set sram_dir build/kit/sram
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(fast) fast_1p32V_m55C
+set withdrawn_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set mode_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set context_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set inbuf_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_masters [list $bank_master $mode_master $context_master $inbuf_master]
+
+# Synthesis
+set clock_period_ps 7500
+set abc_script flow/zunyite_imd/abc.script
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set tie_hi {sg13g2_tiehi L_HI}
+set tie_lo {sg13g2_tielo L_LO}
+
+# Scan
+set scan_flops {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_chains 8
+set scan_axi_chain 7
+
+# Floorplan
+set utilization 0.53
+set tree_and_repair 1.15
+set aspect_ratio 2.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_margin 11.34
+set halo 20.0
+set channel 60.0
+set pair_gap 20.0
+set column_west 100.0
+set mode_offset 120.0
+set inbuf_offset 160.0
+set read_region_width 60.0
+set read_region_density 0.5
+set mouth_margin 2.0
+set pin_layer(side) Metal3
+set pin_layer(north) Metal2
+
+# Power grid
+set rail_width 0.44
+set strap_width(TopMetal1) 2.2
+set strap_pitch(TopMetal1) 50.4
+set sram_strap_width 1.6
+set sram_strap_spacing 2.0
+set sram_strap_pitch 15.0
+
+# Placement
+set place_density 0.60
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set scan_band 40.0
+set tie_fanout 8
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal3 Metal5}
+
+# Clock tree
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_cluster_size 8
+set cts_buffer_distance 100
+set hold_margin 0.05
+set setup_margin 0.0
+
+# Constraints
+set func_sdc flow/constraints/zunyite_imd.func.sdc
+set shift_sdc flow/constraints/zunyite_imd.shift.sdc

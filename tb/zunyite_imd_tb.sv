@@ -1,0 +1,1458 @@
+// Zunyite-IMD top-level testbench
+
+`timescale 1ns/1ps
+
+module zunyite_imd_tb;
+
+  // port timing with nine cost lanes (8-cycle slots)
+  localparam int SLOT = 8;
+  localparam int PAIR_CYCLES = 32 * SLOT;
+  localparam int COEF_DELAY = 10;
+  localparam int RECON_DELAY = 13;
+  localparam int START_DELAY = 5;
+  localparam int WINDOW_OPEN = 122;
+  localparam int LIMIT_CYCLES_PER_MB = 128;
+  localparam int LIMIT_PAIR_LATENCY = 410;
+  localparam int LIMIT_RECON_LOOP = 16;
+
+  // vector storage
+  localparam int IN_LINES = 32768;
+  localparam int OUT_LINES = 32768;
+  localparam int BLOCK_LINES = OUT_LINES / 4;
+  localparam int PAIR_LINES = 1024;
+  localparam int OWN_LINES = 1024;
+  localparam int MAX_PRINTED = 40;
+  localparam int MAX_ERRORS = 400;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_MB_COUNT = 12'h00C;
+  localparam logic [11:0] ADDR_FRAMING = 12'h010;
+  localparam logic [11:0] ADDR_CONFIG = 12'h014;
+  localparam logic [11:0] ADDR_CONTEXT = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h5A49_4D44;
+  localparam logic [31:0] CONTEXT_BITS = 32'h80FF_03FF;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+  logic pix_in_valid = 1'b0;
+  wire pix_in_ready;
+  logic [31:0] pix_in_data = 32'h0;
+  logic pix_in_last = 1'b0;
+  wire coef_out_valid;
+  wire [63:0] coef_out_data;
+  wire [3:0] coef_out_mode;
+  wire coef_out_coded;
+  wire [3:0] coef_out_context;
+  wire [3:0] coef_out_block;
+  wire [1:0] coef_out_row;
+  wire recon_out_valid;
+  wire [31:0] recon_out_data;
+  wire [3:0] recon_out_context;
+  wire [3:0] recon_out_block;
+  wire [1:0] recon_out_row;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = 12'h0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = 32'h0;
+  logic [3:0] s_axi_wstrb = 4'h0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = 12'h0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  zunyite_imd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pix_in_valid(pix_in_valid),
+    .pix_in_ready(pix_in_ready),
+    .pix_in_data(pix_in_data),
+    .pix_in_last(pix_in_last),
+    .coef_out_valid(coef_out_valid),
+    .coef_out_data(coef_out_data),
+    .coef_out_mode(coef_out_mode),
+    .coef_out_coded(coef_out_coded),
+    .coef_out_context(coef_out_context),
+    .coef_out_block(coef_out_block),
+    .coef_out_row(coef_out_row),
+    .recon_out_valid(recon_out_valid),
+    .recon_out_data(recon_out_data),
+    .recon_out_context(recon_out_context),
+    .recon_out_block(recon_out_block),
+    .recon_out_row(recon_out_row),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // run selection
+  string test_name = "workload";
+  string case_name = "";
+  string second_case = "";
+  int gap_percent = 0;
+  int seed = 1;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  // run state
+  int cycle = 0;
+  logic sample_tick = 1'b0;
+  real period_ns = 7.5;
+  real half_ns = 3.75;
+  real quarter_ns = 1.875;
+  int errors = 0;
+  logic finished = 1'b0;
+  logic judge = 1'b0;
+  logic strict = 1'b0;
+  logic expect_stopped = 1'b0;
+  logic outputs_open = 1'b0;
+  int last_progress = 0;
+  int max_cycles = 200000;
+
+  // case vectors
+  string loaded_case = "";
+  logic [35:0] cfg_mem [0:16];
+  logic [39:0] in_mem [0:IN_LINES-1];
+  logic [95:0] coef_mem [0:OUT_LINES-1];
+  logic [47:0] recon_mem [0:OUT_LINES-1];
+  logic [51:0] pair_mem [0:PAIR_LINES-1];
+  logic [35:0] status_mem [0:3];
+  int in_count = 0;
+  int coef_count = 0;
+  int recon_count = 0;
+  int pair_count = 0;
+  logic [31:0] cfg_value [0:15];
+  logic [31:0] expected_mb_count = 32'h0;
+  logic [31:0] expected_framing = 32'h0;
+  logic [31:0] expected_config = 32'h0;
+
+  // derived per beat, block and pair
+  logic beat_is_descriptor [0:IN_LINES-1];
+  int accept_cycle [0:IN_LINES-1];
+  int block_pair [0:BLOCK_LINES-1];
+  int block_slot [0:BLOCK_LINES-1];
+  int coef_row0_cycle [0:BLOCK_LINES-1];
+  int pair_first_beat [0:PAIR_LINES-1];
+  int pair_last_beat [0:PAIR_LINES-1];
+  int pair_first_block [0:PAIR_LINES-1];
+  int pair_macroblocks [0:PAIR_LINES-1];
+  int pair_recon_end [0:PAIR_LINES-1];
+  int pair_start [0:PAIR_LINES-1];
+
+  // output stream state
+  int coef_ptr = 0;
+  int recon_ptr = 0;
+  int coef_last_cycle = 0;
+  int recon_last_cycle = 0;
+  int worst_latency = 0;
+  int worst_loop = 0;
+
+  // pixel source state
+  logic pix_enable = 1'b0;
+  logic beat_taken = 1'b0;
+  logic presenting_own = 1'b0;
+  int src_ptr = 0;
+  int stop_at = -1;
+  logic [15:0] hold_first = 16'h0;
+  int gap_left = 0;
+  logic [32:0] own_mem [0:OWN_LINES-1];
+  int own_accept [0:OWN_LINES-1];
+  int own_count = 0;
+  int own_ptr = 0;
+
+  // AXI bookkeeping
+  int write_present_cycle = 0;
+
+  // clocks: axi_clk rises with every second clk edge, set in the same step to avoid a derived-clock race
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.5;
+    half_ns = period_ns / 2.0;
+    quarter_ns = period_ns / 4.0;
+    #(half_ns);
+    forever begin
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      cycle = cycle + 1;
+      #(half_ns);
+      clk = 1'b0;
+      sample_tick = 1'b0;
+      #(quarter_ns);
+      sample_tick = 1'b1;
+      #(quarter_ns);
+    end
+  end
+
+  // Inputs change at the falling edge of clk and everything is sampled a quarter period later.
+
+  task automatic next_drive;
+    @(negedge clk);
+  endtask
+
+  task automatic next_sample;
+    @(posedge sample_tick);
+  endtask
+
+  task automatic next_axi_drive;
+    do
+      @(negedge clk);
+    while (axi_clk != 1'b0);
+  endtask
+
+  function automatic logic [31:0] next_random;
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // end of run
+  task automatic finish_run;
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("run %s: %0d errors in %0d cycles", test_name, errors, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    errors = errors + 1;
+    if (errors <= MAX_PRINTED)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == MAX_PRINTED)
+      $display("further errors are counted but not printed");
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic note(input string message);
+    if (!finished)
+      $display("[cycle %0d] %s", cycle, message);
+  endtask
+
+  // watchdog
+  initial begin : watchdog
+    forever begin
+      next_sample();
+      if (cycle > max_cycles) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+        finish_run();
+      end
+    end
+  end
+
+  // Vector loading
+
+  task automatic check_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("vector file %s cannot be opened", path));
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(input string name);
+    string base;
+    int framing_state;
+    int pixel_index;
+    int block;
+    int coef_total;
+    int recon_total;
+    int blocks;
+    logic [39:0] beat;
+
+    base = {"tests/cases/", name};
+    check_file({base, ".cfg.hex"});
+    check_file({base, ".in.hex"});
+    check_file({base, ".coef.hex"});
+    check_file({base, ".recon.hex"});
+    check_file({base, ".pairs.hex"});
+    check_file({base, ".status.hex"});
+
+    // clear tags so that a missing end line is noticed
+    for (int i = 0; i < 17; i++)
+      cfg_mem[i] = '0;
+    for (int i = 0; i < IN_LINES; i++)
+      in_mem[i] = '0;
+    for (int i = 0; i < OUT_LINES; i++) begin
+      coef_mem[i] = '0;
+      recon_mem[i] = '0;
+    end
+    for (int i = 0; i < PAIR_LINES; i++)
+      pair_mem[i] = '0;
+    for (int i = 0; i < 4; i++)
+      status_mem[i] = '0;
+
+    $readmemh({base, ".cfg.hex"}, cfg_mem);
+    $readmemh({base, ".in.hex"}, in_mem);
+    $readmemh({base, ".coef.hex"}, coef_mem);
+    $readmemh({base, ".recon.hex"}, recon_mem);
+    $readmemh({base, ".pairs.hex"}, pair_mem);
+    $readmemh({base, ".status.hex"}, status_mem);
+
+    // count entries up to the end line
+    in_count = 0;
+    while (in_count < IN_LINES - 1 && in_mem[in_count][39:36] == 4'h1)
+      in_count++;
+    coef_count = 0;
+    while (coef_count < OUT_LINES - 1 && coef_mem[coef_count][95:92] == 4'h1)
+      coef_count++;
+    recon_count = 0;
+    while (recon_count < OUT_LINES - 1 && recon_mem[recon_count][47:44] == 4'h1)
+      recon_count++;
+    pair_count = 0;
+    while (pair_count < PAIR_LINES - 1 && pair_mem[pair_count][51:48] == 4'h1)
+      pair_count++;
+    if (in_mem[in_count][39:36] != 4'hF)
+      fail($sformatf("%s.in.hex: line %0d has tag %h, expected 1 or the end line F", name, in_count, in_mem[in_count][39:36]));
+    if (coef_mem[coef_count][95:92] != 4'hF)
+      fail($sformatf("%s.coef.hex: line %0d has tag %h, expected 1 or F", name, coef_count, coef_mem[coef_count][95:92]));
+    if (recon_mem[recon_count][47:44] != 4'hF)
+      fail($sformatf("%s.recon.hex: line %0d has tag %h, expected 1 or F", name, recon_count, recon_mem[recon_count][47:44]));
+    if (pair_mem[pair_count][51:48] != 4'hF)
+      fail($sformatf("%s.pairs.hex: line %0d has tag %h, expected 1 or F", name, pair_count, pair_mem[pair_count][51:48]));
+    for (int i = 0; i < 16; i++) begin
+      if (cfg_mem[i][35:32] != 4'h1)
+        fail($sformatf("%s.cfg.hex: line %0d has tag %h, expected 1", name, i, cfg_mem[i][35:32]));
+      cfg_value[i] = cfg_mem[i][31:0];
+    end
+    if (cfg_mem[16][35:32] != 4'hF)
+      fail($sformatf("%s.cfg.hex: the end line does not follow 16 entries", name));
+    for (int i = 0; i < 3; i++)
+      if (status_mem[i][35:32] != 4'h1)
+        fail($sformatf("%s.status.hex: line %0d has tag %h, expected 1", name, i, status_mem[i][35:32]));
+    if (status_mem[3][35:32] != 4'hF)
+      fail($sformatf("%s.status.hex: the end line does not follow 3 entries", name));
+    expected_mb_count = status_mem[0][31:0];
+    expected_framing = status_mem[1][31:0];
+    expected_config = status_mem[2][31:0];
+    if (coef_count % 4 != 0 || recon_count != coef_count)
+      fail($sformatf("%s: %0d coefficient and %0d reconstructed beats, expected equal multiples of 4", name, coef_count, recon_count));
+
+    // mark descriptor beats with the framing rules
+    framing_state = 0;
+    pixel_index = 0;
+    for (int i = 0; i < in_count; i++) begin
+      beat = in_mem[i];
+      beat_is_descriptor[i] = (framing_state == 0);
+      accept_cycle[i] = -1;
+      if (framing_state == 2) begin
+        if (beat[32])
+          framing_state = 0;
+      end else if (framing_state == 0) begin
+        if (!beat[32]) begin
+          framing_state = 1;
+          pixel_index = 0;
+        end
+      end else if (pixel_index < 63) begin
+        if (beat[32])
+          framing_state = 0;
+        pixel_index++;
+      end else begin
+        framing_state = beat[32] ? 0 : 2;
+      end
+    end
+
+    // place every block in its pair and slot
+    coef_total = 0;
+    recon_total = 0;
+    block = 0;
+    for (int p = 0; p < pair_count; p++) begin
+      pair_first_beat[p] = int'(pair_mem[p][47:32]);
+      pair_macroblocks[p] = int'(pair_mem[p][31:16]) / 64;
+      pair_first_block[p] = block;
+      pair_start[p] = -1;
+      if (pair_mem[p][31:16] != pair_mem[p][15:0] || pair_mem[p][31:16] % 64 != 0 || pair_macroblocks[p] < 1 || pair_macroblocks[p] > 2)
+        fail($sformatf("%s.pairs.hex: pair %0d has %0d coefficient and %0d reconstructed beats", name, p, pair_mem[p][31:16], pair_mem[p][15:0]));
+      if (pair_first_beat[p] >= in_count || (p > 0 && pair_first_beat[p] <= pair_first_beat[p-1]))
+        fail($sformatf("%s.pairs.hex: pair %0d starts at beat %0d", name, p, pair_first_beat[p]));
+      blocks = int'(pair_mem[p][31:16]) / 4;
+      for (int k = 0; k < blocks && block < BLOCK_LINES; k++) begin
+        block_pair[block] = p;
+        block_slot[block] = pair_macroblocks[p] == 2 ? k : 2 * k;
+        block++;
+      end
+      coef_total += int'(pair_mem[p][31:16]);
+      recon_total += int'(pair_mem[p][15:0]);
+      pair_recon_end[p] = recon_total;
+    end
+    for (int p = 0; p < pair_count; p++)
+      pair_last_beat[p] = p + 1 < pair_count ? pair_first_beat[p+1] - 1 : in_count - 1;
+    if (coef_total != coef_count || recon_total != recon_count)
+      fail($sformatf("%s.pairs.hex: pairs hold %0d coefficient and %0d reconstructed beats, the files %0d and %0d", name, coef_total, recon_total, coef_count, recon_count));
+    for (int i = 0; i < coef_count && i < recon_count; i += 4)
+      if (coef_mem[i][91:84] != recon_mem[i][43:36])
+        fail($sformatf("%s: block %0d is context %0d block %0d in the coefficient file but context %0d block %0d in the reconstruction file", name, i / 4, coef_mem[i][91:88], coef_mem[i][87:84], recon_mem[i][43:40], recon_mem[i][39:36]));
+
+    // reset stream state
+    coef_ptr = 0;
+    recon_ptr = 0;
+    src_ptr = 0;
+    worst_latency = 0;
+    worst_loop = 0;
+    loaded_case = name;
+    max_cycles = cycle + 100000 + 8 * in_count;
+    note($sformatf("case %s: %0d input beats, %0d pairs, %0d coefficient and %0d reconstructed beats", name, in_count, pair_count, coef_count, recon_count));
+  endtask
+
+  // Pixel source: presents bench-made beats first, then the case beats in order
+
+  function automatic logic case_beat_allowed(input int index);
+    logic [31:0] data;
+    data = in_mem[index][31:0];
+    if (index == stop_at)
+      return 1'b0;
+    if (beat_is_descriptor[index] && data[31] && hold_first[data[3:0]])
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  initial begin : pixel_source
+    forever begin
+      next_drive();
+      if (!pix_enable) begin
+        pix_in_valid = 1'b0;
+        beat_taken = 1'b0;
+      end else if (!pix_in_valid || beat_taken) begin
+        beat_taken = 1'b0;
+        pix_in_valid = 1'b0;
+        if (own_ptr < own_count) begin
+          presenting_own = 1'b1;
+          pix_in_valid = 1'b1;
+          pix_in_data = own_mem[own_ptr][31:0];
+          pix_in_last = own_mem[own_ptr][32];
+        end else if (src_ptr < in_count && case_beat_allowed(src_ptr)) begin
+          presenting_own = 1'b0;
+          if (gap_left > 0) begin
+            gap_left--;
+          end else if (gap_percent > 0 && next_random() % 100 < gap_percent) begin
+            gap_left = int'(next_random() % 6);
+          end else begin
+            pix_in_valid = 1'b1;
+            pix_in_data = in_mem[src_ptr][31:0];
+            pix_in_last = in_mem[src_ptr][32];
+          end
+        end
+      end
+      next_sample();
+      if (judge && pix_in_valid && pix_in_ready) begin
+        beat_taken = 1'b1;
+        last_progress = cycle;
+        if (presenting_own) begin
+          own_accept[own_ptr] = cycle;
+          own_ptr++;
+        end else begin
+          accept_cycle[src_ptr] = cycle;
+          src_ptr++;
+        end
+      end
+    end
+  end
+
+  task automatic push_own(input logic last, input logic [31:0] data);
+    if (own_count < OWN_LINES) begin
+      own_mem[own_count] = {last, data};
+      own_accept[own_count] = -1;
+      own_count++;
+    end
+  endtask
+
+  function automatic logic [31:0] descriptor(input int context_id, input int mb_x, input int qp, input logic [3:0] avail, input logic single, input logic first);
+    return {first, single, avail, qp[5:0], 8'd0, mb_x[7:0], context_id[3:0]};
+  endfunction
+
+  // Push one macroblock; last_at is the pixel beat carrying pix_in_last (63 when well formed, -1 for none).
+  task automatic push_macroblock(input logic [31:0] head, input int last_at, input int pixels);
+    push_own(1'b0, head);
+    for (int i = 0; i < pixels; i++)
+      push_own(i == last_at, 32'h0101_0101 * ((i * 37 + 11) % 256));
+  endtask
+
+  task automatic send_own_beats(input string what);
+    int start;
+    start = cycle;
+    while (own_ptr < own_count) begin
+      next_sample();
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: only %0d of %0d bench beats accepted in 4000 cycles", what, own_ptr, own_count));
+        own_count = own_ptr;
+      end
+    end
+  endtask
+
+  // Output checkers
+
+  task automatic check_pair_start(input int pair);
+    int last_cycle;
+    int expected;
+    int first_cycle;
+    last_cycle = accept_cycle[pair_last_beat[pair]];
+    if (last_cycle < 0) begin
+      fail($sformatf("pair %0d started before its last beat %0d was accepted", pair, pair_last_beat[pair]));
+      return;
+    end
+    expected = last_cycle + START_DELAY;
+    if (pair > 0 && expected < pair_start[pair-1] + PAIR_CYCLES)
+      expected = pair_start[pair-1] + PAIR_CYCLES;
+    if (pair_start[pair] != expected)
+      fail($sformatf("pair %0d starts in cycle %0d (coefficient row 0 in %0d), expected %0d: last beat %0d accepted in %0d, previous start %0d",
+                     pair, pair_start[pair], pair_start[pair] + COEF_DELAY, expected, pair_last_beat[pair], last_cycle, pair > 0 ? pair_start[pair-1] : -1));
+    if (pair > 0) begin
+      first_cycle = accept_cycle[pair_first_beat[pair]];
+      if (first_cycle != pair_start[pair-1] + WINDOW_OPEN)
+        fail($sformatf("pair %0d: first beat %0d accepted in cycle %0d, expected %0d (previous pair start %0d + %0d)",
+                       pair, pair_first_beat[pair], first_cycle, pair_start[pair-1] + WINDOW_OPEN, pair_start[pair-1], WINDOW_OPEN));
+    end
+  endtask
+
+  task automatic check_coef;
+    int index;
+    int block;
+    int row;
+    int pair;
+    int expected_cycle;
+    logic [95:0] line;
+    index = coef_ptr;
+    if (!outputs_open || index >= coef_count) begin
+      fail($sformatf("unexpected coefficient beat after %0d expected beats of case %s: context %0d block %0d row %0d data %h",
+                     index, loaded_case, coef_out_context, coef_out_block, coef_out_row, coef_out_data));
+      return;
+    end
+    line = coef_mem[index];
+    block = index / 4;
+    row = index % 4;
+    pair = block_pair[block];
+    if (coef_out_context != line[91:88] || coef_out_block != line[87:84] || coef_out_row != line[81:80] ||
+        coef_out_mode != line[79:76] || coef_out_coded != line[72] || coef_out_data != line[63:0])
+      fail($sformatf("coefficient beat %0d (pair %0d): expected context %0d block %0d row %0d mode %h coded %0d data %h, got context %0d block %0d row %0d mode %h coded %0d data %h",
+                     index, pair, line[91:88], line[87:84], line[81:80], line[79:76], line[72], line[63:0],
+                     coef_out_context, coef_out_block, coef_out_row, coef_out_mode, coef_out_coded, coef_out_data));
+
+    // check slot timing at row 0, consecutive cycles for the other rows
+    if (row == 0) begin
+      if (block == pair_first_block[pair]) begin
+        pair_start[pair] = cycle - COEF_DELAY;
+        if (pair > 0 && pair_start[pair-1] >= 0 && pair_start[pair] < pair_start[pair-1] + PAIR_CYCLES)
+          fail($sformatf("pair %0d starts in cycle %0d, less than %0d cycles after pair %0d (cycle %0d)",
+                         pair, pair_start[pair], PAIR_CYCLES, pair - 1, pair_start[pair-1]));
+        if (strict)
+          check_pair_start(pair);
+      end else begin
+        expected_cycle = pair_start[pair] + SLOT * block_slot[block] + COEF_DELAY;
+        if (cycle != expected_cycle)
+          fail($sformatf("coefficient beat %0d: row 0 of block %0d (pair %0d, slot %0d) in cycle %0d, expected %0d (pair start %0d)",
+                         index, block, pair, block_slot[block], cycle, expected_cycle, pair_start[pair]));
+      end
+      coef_row0_cycle[block] = cycle;
+    end else if (cycle != coef_last_cycle + 1) begin
+      fail($sformatf("coefficient beat %0d: row %0d in cycle %0d, expected %0d right after the previous row", index, row, cycle, coef_last_cycle + 1));
+    end
+    coef_last_cycle = cycle;
+    coef_ptr = index + 1;
+    last_progress = cycle;
+  endtask
+
+  task automatic check_recon;
+    int index;
+    int block;
+    int row;
+    int pair;
+    int expected_cycle;
+    int loop;
+    int latency;
+    int first_cycle;
+    logic [47:0] line;
+    index = recon_ptr;
+    if (!outputs_open || index >= recon_count) begin
+      fail($sformatf("unexpected reconstructed beat after %0d expected beats of case %s: context %0d block %0d row %0d data %h",
+                     index, loaded_case, recon_out_context, recon_out_block, recon_out_row, recon_out_data));
+      return;
+    end
+    line = recon_mem[index];
+    block = index / 4;
+    row = index % 4;
+    pair = block_pair[block];
+    if (recon_out_context != line[43:40] || recon_out_block != line[39:36] || recon_out_row != line[33:32] || recon_out_data != line[31:0])
+      fail($sformatf("reconstructed beat %0d (pair %0d): expected context %0d block %0d row %0d data %h, got context %0d block %0d row %0d data %h",
+                     index, pair, line[43:40], line[39:36], line[33:32], line[31:0],
+                     recon_out_context, recon_out_block, recon_out_row, recon_out_data));
+
+    // row 0 leaves three cycles after coefficient row 0
+    if (row == 0) begin
+      if (coef_ptr <= index) begin
+        fail($sformatf("reconstructed beat %0d: row 0 of block %0d before its coefficient rows", index, block));
+      end else begin
+        expected_cycle = coef_row0_cycle[block] + RECON_DELAY - COEF_DELAY;
+        if (cycle != expected_cycle)
+          fail($sformatf("reconstructed beat %0d: row 0 of block %0d in cycle %0d, expected %0d (coefficient row 0 in %0d)",
+                         index, block, cycle, expected_cycle, coef_row0_cycle[block]));
+        loop = cycle - (coef_row0_cycle[block] - COEF_DELAY) + 1;
+        if (loop > worst_loop)
+          worst_loop = loop;
+      end
+    end else if (cycle != recon_last_cycle + 1) begin
+      fail($sformatf("reconstructed beat %0d: row %0d in cycle %0d, expected %0d right after the previous row", index, row, cycle, recon_last_cycle + 1));
+    end
+    recon_last_cycle = cycle;
+
+    // pair latency at the pair's last beat
+    if (index == pair_recon_end[pair] - 1) begin
+      first_cycle = accept_cycle[pair_first_beat[pair]];
+      if (first_cycle < 0) begin
+        fail($sformatf("pair %0d finished but its first beat %0d was never accepted", pair, pair_first_beat[pair]));
+      end else begin
+        latency = cycle - first_cycle;
+        if (latency > worst_latency)
+          worst_latency = latency;
+        if (strict && latency > LIMIT_PAIR_LATENCY)
+          fail($sformatf("pair %0d: latency %0d cycles (first beat %0d in cycle %0d, last output in %0d), limit %0d",
+                         pair, latency, pair_first_beat[pair], first_cycle, cycle, LIMIT_PAIR_LATENCY));
+      end
+    end
+    recon_ptr = index + 1;
+    last_progress = cycle;
+  endtask
+
+  initial begin : output_check
+    forever begin
+      next_sample();
+      if (judge) begin
+        if (!rst_n) begin
+          if (coef_out_valid || recon_out_valid)
+            fail($sformatf("coef_out_valid %0d recon_out_valid %0d while rst_n is asserted", coef_out_valid, recon_out_valid));
+          if (pix_in_ready)
+            fail("pix_in_ready is 1 while rst_n is asserted");
+        end else begin
+          if (expect_stopped && pix_in_ready)
+            fail("pix_in_ready is 1 while the core is stopped");
+          if (coef_out_valid)
+            check_coef();
+          if (recon_out_valid)
+            check_recon();
+        end
+      end
+    end
+  end
+
+  // AXI4-Lite master: valid is presented just ahead of an axi_clk edge and the slave must answer
+  // with the exact cycle timing of the interface, since no response is ever left outstanding here.
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, input logic [1:0] response, input string what);
+    int waited;
+    next_axi_drive();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    write_present_cycle = cycle;
+    waited = 0;
+    forever begin
+      next_sample();
+      if (s_axi_awready != s_axi_wready)
+        fail($sformatf("%s: awready %0d and wready %0d differ", what, s_axi_awready, s_axi_wready));
+      if (s_axi_awready && s_axi_wready)
+        break;
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("%s: write to %h not taken in 16 axi_clk cycles", what, address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        return;
+      end
+      next_axi_drive();
+    end
+    if (waited != 1)
+      fail($sformatf("%s: awready after %0d axi_clk cycles, expected 1", what, waited));
+    next_axi_drive();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    next_sample();
+    if (s_axi_awready || s_axi_wready)
+      fail($sformatf("%s: awready %0d wready %0d for more than one cycle", what, s_axi_awready, s_axi_wready));
+    if (!s_axi_bvalid)
+      fail($sformatf("%s: bvalid not raised in the cycle after the write was taken", what));
+    else if (s_axi_bresp != response)
+      fail($sformatf("%s: write to %h answered %0d, expected %0d", what, address, s_axi_bresp, response));
+    next_axi_drive();
+    next_sample();
+    if (s_axi_bvalid)
+      fail($sformatf("%s: bvalid still 1 after the response was taken", what));
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response, input string what);
+    int waited;
+    data = 32'h0;
+    response = 2'b11;
+    next_axi_drive();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    waited = 0;
+    forever begin
+      next_sample();
+      if (s_axi_arready)
+        break;
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("%s: read of %h not taken in 16 axi_clk cycles", what, address));
+        s_axi_arvalid = 1'b0;
+        return;
+      end
+      next_axi_drive();
+    end
+    if (waited != 1)
+      fail($sformatf("%s: arready after %0d axi_clk cycles, expected 1", what, waited));
+    next_axi_drive();
+    s_axi_arvalid = 1'b0;
+    next_sample();
+    if (s_axi_arready)
+      fail($sformatf("%s: arready for more than one cycle", what));
+    if (!s_axi_rvalid) begin
+      fail($sformatf("%s: rvalid not raised in the cycle after the read was taken", what));
+    end else begin
+      data = s_axi_rdata;
+      response = s_axi_rresp;
+    end
+    next_axi_drive();
+    next_sample();
+    if (s_axi_rvalid)
+      fail($sformatf("%s: rvalid still 1 after the data was taken", what));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input logic [1:0] expected_response, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response, what);
+    if (response != expected_response)
+      fail($sformatf("%s: read of %h answered %0d, expected %0d", what, address, response, expected_response));
+    else if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: read of %h gave %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_contexts(input string what);
+    for (int c = 0; c < 16; c++)
+      axi_write(ADDR_CONTEXT + 12'(4 * c), cfg_value[c], 4'hF, OKAY, what);
+  endtask
+
+  task automatic start_core;
+    expect_stopped = 1'b0;
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run");
+    read_expect(ADDR_CONTROL, 32'h1, 32'h3, OKAY, "CONTROL after run");
+  endtask
+
+  task automatic check_counters(input int extra_config, input string what);
+    logic [31:0] config_errors;
+    config_errors = expected_config + 32'(extra_config);
+    read_expect(ADDR_MB_COUNT, expected_mb_count, 32'hFFFF_FFFF, OKAY, {what, ": MB_COUNT"});
+    read_expect(ADDR_FRAMING, expected_framing, 32'hFFFF_FFFF, OKAY, {what, ": FRAMING_ERRORS"});
+    read_expect(ADDR_CONFIG, config_errors, 32'hFFFF_FFFF, OKAY, {what, ": CONFIG_ERRORS"});
+    read_expect(ADDR_STATUS, {29'h0, config_errors != 0, expected_framing != 0, 1'b0}, 32'hFFFF_FFFF, OKAY, {what, ": STATUS"});
+  endtask
+
+  task automatic wait_case_done(input int stall_limit);
+    last_progress = cycle;
+    while (!(src_ptr == in_count && coef_ptr == coef_count && recon_ptr == recon_count)) begin
+      next_sample();
+      if (cycle - last_progress > stall_limit) begin
+        fail($sformatf("case %s stalled: %0d of %0d beats accepted, %0d of %0d coefficient and %0d of %0d reconstructed beats",
+                       loaded_case, src_ptr, in_count, coef_ptr, coef_count, recon_ptr, recon_count));
+        return;
+      end
+    end
+    repeat (64)
+      next_sample();
+    note($sformatf("case %s: all %0d coefficient and %0d reconstructed beats compared", loaded_case, coef_count, recon_count));
+  endtask
+
+  // Steady state counts only intervals that start at a full pair.
+  function automatic int cycles_per_macroblock;
+    int cycles;
+    int macroblocks;
+    cycles = 0;
+    macroblocks = 0;
+    for (int p = 0; p + 1 < pair_count; p++)
+      if (pair_macroblocks[p] == 2 && pair_start[p] >= 0 && pair_start[p+1] >= 0) begin
+        cycles += pair_start[p+1] - pair_start[p];
+        macroblocks += 2;
+      end
+    if (macroblocks == 0)
+      return -1;
+    return (cycles + macroblocks - 1) / macroblocks;
+  endfunction
+
+  // Reset and bring-up
+
+  task automatic apply_resets;
+    #1;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    next_sample();
+    judge = 1'b1;
+    repeat (8)
+      next_sample();
+    next_axi_drive();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    repeat (4)
+      next_axi_drive();
+  endtask
+
+  task automatic begin_case(input string name);
+    load_case(name);
+    write_contexts("CONTEXT set-up");
+    outputs_open = 1'b1;
+    start_core();
+    pix_enable = 1'b1;
+  endtask
+
+  // Runs
+
+  task automatic run_vectors;
+    int cycles_per_mb;
+    strict = gap_percent == 0 && test_name != "errors";
+    begin_case(case_name);
+    wait_case_done(3000);
+    check_counters(0, "counters");
+    cycles_per_mb = cycles_per_macroblock();
+    note($sformatf("cycles per macroblock %0d, worst pair latency %0d, worst reconstruction loop %0d", cycles_per_mb, worst_latency, worst_loop));
+    if (worst_loop > LIMIT_RECON_LOOP)
+      fail($sformatf("reconstruction loop %0d cycles, limit %0d", worst_loop, LIMIT_RECON_LOOP));
+    if (test_name == "workload") begin
+      $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
+      $display("FIGURE pair_latency_cycles %0d", worst_latency);
+      $display("FIGURE recon_loop_cycles %0d", worst_loop);
+      if (worst_latency > LIMIT_PAIR_LATENCY)
+        fail($sformatf("pair latency %0d cycles, limit %0d", worst_latency, LIMIT_PAIR_LATENCY));
+    end
+    if (test_name == "workload" || test_name == "b_then_a")
+      if (cycles_per_mb < 0 || cycles_per_mb > LIMIT_CYCLES_PER_MB)
+        fail($sformatf("%0d cycles per macroblock between full pairs, limit %0d", cycles_per_mb, LIMIT_CYCLES_PER_MB));
+  endtask
+
+  task automatic run_axi;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] pattern;
+    logic [31:0] last_count;
+    int start;
+    int burst_first;
+    logic taken;
+
+    // reset values, with the core stopped
+    expect_stopped = 1'b1;
+    note("register reset values");
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID");
+    read_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, OKAY, "CONTROL after reset");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS after reset");
+    read_expect(ADDR_MB_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, "MB_COUNT after reset");
+    read_expect(ADDR_FRAMING, 32'h0, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after reset");
+    read_expect(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS after reset");
+    for (int c = 0; c < 16; c++)
+      read_expect(ADDR_CONTEXT + 12'(4 * c), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("CONTEXT[%0d] after reset", c));
+
+    // unmapped addresses and read-only registers
+    note("SLVERR cases");
+    read_expect(12'h018, 32'h0, 32'h0, SLVERR, "read of 0x018");
+    read_expect(12'h0FC, 32'h0, 32'h0, SLVERR, "read of 0x0FC");
+    read_expect(12'h140, 32'h0, 32'h0, SLVERR, "read of 0x140");
+    read_expect(12'h800, 32'h0, 32'h0, SLVERR, "read of 0x800");
+    read_expect(12'hFFC, 32'h0, 32'h0, SLVERR, "read of 0xFFC");
+    axi_write(12'h018, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of 0x018");
+    axi_write(12'h140, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of 0x140");
+    axi_write(12'h900, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of 0x900");
+    axi_write(ADDR_ID, 32'h0, 4'hF, SLVERR, "write of ID");
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of STATUS");
+    axi_write(ADDR_MB_COUNT, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of MB_COUNT");
+    axi_write(ADDR_FRAMING, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of FRAMING_ERRORS");
+    axi_write(ADDR_CONFIG, 32'hFFFF_FFFF, 4'hF, SLVERR, "write of CONFIG_ERRORS");
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID after write");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS after write");
+    read_expect(ADDR_MB_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, "MB_COUNT after write");
+    read_expect(ADDR_FRAMING, 32'h0, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after write");
+    read_expect(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS after write");
+    read_expect(ADDR_CONTEXT, 32'h0, 32'hFFFF_FFFF, OKAY, "CONTEXT[0] after unmapped writes");
+    read_expect(ADDR_CONTEXT + 12'h03C, 32'h0, 32'hFFFF_FFFF, OKAY, "CONTEXT[15] after unmapped writes");
+
+    // context registers: decode, field bits and byte strobes
+    note("CONTEXT registers and wstrb");
+    for (int c = 0; c < 16; c++) begin
+      pattern = {c[0], 7'h55, ~c[7:0], 6'h2A, c[3:0], 6'h11} ^ (32'h1357_9BDF << c);
+      axi_write(ADDR_CONTEXT + 12'(4 * c), pattern, 4'hF, OKAY, $sformatf("CONTEXT[%0d] pattern", c));
+    end
+    for (int c = 0; c < 16; c++) begin
+      pattern = {c[0], 7'h55, ~c[7:0], 6'h2A, c[3:0], 6'h11} ^ (32'h1357_9BDF << c);
+      read_expect(ADDR_CONTEXT + 12'(4 * c), pattern & CONTEXT_BITS, 32'hFFFF_FFFF, OKAY, $sformatf("CONTEXT[%0d] pattern", c));
+    end
+    axi_write(ADDR_CONTEXT + 12'h00C, 32'hFFFF_FFFF, 4'hF, OKAY, "CONTEXT[3] all ones");
+    read_expect(ADDR_CONTEXT + 12'h00C, CONTEXT_BITS, 32'hFFFF_FFFF, OKAY, "CONTEXT[3] all ones");
+    for (int b = 0; b < 4; b++) begin
+      axi_write(ADDR_CONTEXT + 12'h00C, 32'h0, 4'(1 << b), OKAY, $sformatf("CONTEXT[3] clear byte %0d", b));
+      read_expect(ADDR_CONTEXT + 12'h00C, CONTEXT_BITS & ~(32'hFFFF_FFFF >> (8 * (3 - b))), 32'hFFFF_FFFF, OKAY, $sformatf("CONTEXT[3] after clearing byte %0d", b));
+    end
+    for (int b = 3; b >= 0; b--) begin
+      axi_write(ADDR_CONTEXT + 12'h00C, 32'hFFFF_FFFF, 4'(1 << b), OKAY, $sformatf("CONTEXT[3] set byte %0d", b));
+      read_expect(ADDR_CONTEXT + 12'h00C, CONTEXT_BITS & ~(32'hFFFF_FFFF >> (8 * b)), 32'hFFFF_FFFF, OKAY, $sformatf("CONTEXT[3] after setting byte %0d", b));
+    end
+    axi_write(ADDR_CONTEXT + 12'h010, 32'h8012_0345, 4'h0, OKAY, "CONTEXT[4] without strobes");
+    pattern = {1'b0, 7'h55, ~8'd4, 6'h2A, 4'd4, 6'h11} ^ (32'h1357_9BDF << 4);
+    read_expect(ADDR_CONTEXT + 12'h010, pattern & CONTEXT_BITS, 32'hFFFF_FFFF, OKAY, "CONTEXT[4] without strobes");
+
+    // read and write of one register in one cycle
+    note("read and write of CONTEXT[5] in one cycle");
+    pattern = {1'b1, 7'h55, ~8'd5, 6'h2A, 4'd5, 6'h11} ^ (32'h1357_9BDF << 5);
+    fork
+      axi_write(ADDR_CONTEXT + 12'h014, 32'h8021_0123, 4'hF, OKAY, "CONTEXT[5] write beside a read");
+      read_expect(ADDR_CONTEXT + 12'h014, pattern & CONTEXT_BITS, 32'hFFFF_FFFF, OKAY, "CONTEXT[5] read beside a write");
+    join
+    read_expect(ADDR_CONTEXT + 12'h014, 32'h8021_0123, 32'hFFFF_FFFF, OKAY, "CONTEXT[5] after the write");
+
+    // write response held back: the next write waits for it
+    note("write with bready held low");
+    next_axi_drive();
+    s_axi_awaddr = ADDR_CONTEXT + 12'h018;
+    s_axi_wdata = 32'h8006_0006;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    next_axi_drive();
+    next_sample();
+    if (!s_axi_awready || !s_axi_wready)
+      fail("write with bready low: awready and wready not raised one cycle after valid");
+    next_axi_drive();
+    s_axi_awaddr = ADDR_CONTEXT + 12'h01C;
+    s_axi_wdata = 32'h8007_0007;
+    repeat (4) begin
+      next_sample();
+      if (!s_axi_bvalid || s_axi_bresp != OKAY)
+        fail($sformatf("write with bready low: bvalid %0d bresp %0d, expected 1 and OKAY held", s_axi_bvalid, s_axi_bresp));
+      if (s_axi_awready || s_axi_wready)
+        fail("a second write was taken while a write response was outstanding");
+      next_axi_drive();
+    end
+    s_axi_bready = 1'b1;
+    taken = 1'b0;
+    for (int i = 0; i < 4 && !taken; i++) begin
+      next_sample();
+      taken = s_axi_awready && s_axi_wready;
+      next_axi_drive();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (!taken) begin
+      fail("the second write was not taken within 3 cycles of the first response");
+    end else begin
+      next_sample();
+      if (!s_axi_bvalid || s_axi_bresp != OKAY)
+        fail($sformatf("second write: bvalid %0d bresp %0d, expected 1 and OKAY", s_axi_bvalid, s_axi_bresp));
+    end
+    repeat (2)
+      next_axi_drive();
+    read_expect(ADDR_CONTEXT + 12'h018, 32'h8006_0006, 32'hFFFF_FFFF, OKAY, "CONTEXT[6] after held response");
+    read_expect(ADDR_CONTEXT + 12'h01C, 32'h8007_0007, 32'hFFFF_FFFF, OKAY, "CONTEXT[7] written after held response");
+
+    // read data held back: the next read waits for it
+    note("read with rready held low");
+    next_axi_drive();
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    next_axi_drive();
+    next_sample();
+    if (!s_axi_arready)
+      fail("read with rready low: arready not raised one cycle after arvalid");
+    next_axi_drive();
+    s_axi_araddr = ADDR_CONTEXT + 12'h018;
+    repeat (4) begin
+      next_sample();
+      if (!s_axi_rvalid || s_axi_rdata != ID_VALUE || s_axi_rresp != OKAY)
+        fail($sformatf("read with rready low: rvalid %0d rdata %h, expected 1 and %h held", s_axi_rvalid, s_axi_rdata, ID_VALUE));
+      if (s_axi_arready)
+        fail("a second read was taken while read data was outstanding");
+      next_axi_drive();
+    end
+    s_axi_rready = 1'b1;
+    taken = 1'b0;
+    for (int i = 0; i < 4 && !taken; i++) begin
+      next_sample();
+      taken = s_axi_arready;
+      next_axi_drive();
+    end
+    s_axi_arvalid = 1'b0;
+    if (!taken) begin
+      fail("the second read was not taken within 3 cycles of the first data");
+    end else begin
+      next_sample();
+      if (!s_axi_rvalid || s_axi_rdata != 32'h8006_0006)
+        fail($sformatf("second read: rvalid %0d rdata %h, expected 1 and CONTEXT[6] 80060006", s_axi_rvalid, s_axi_rdata));
+    end
+    repeat (2)
+      next_axi_drive();
+
+    // address and data of a write on different cycles
+    note("write address before write data");
+    next_axi_drive();
+    s_axi_awaddr = ADDR_CONTEXT + 12'h020;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = 32'h8008_0008;
+    s_axi_wstrb = 4'hF;
+    repeat (3) begin
+      next_sample();
+      if (s_axi_awready || s_axi_wready)
+        fail("write taken without wvalid");
+      next_axi_drive();
+    end
+    s_axi_wvalid = 1'b1;
+    next_sample();
+    next_axi_drive();
+    next_sample();
+    if (!s_axi_awready || !s_axi_wready)
+      fail("write not taken one cycle after wvalid joined awvalid");
+    next_axi_drive();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    next_sample();
+    if (!s_axi_bvalid || s_axi_bresp != OKAY)
+      fail("write with late data: no OKAY response");
+    repeat (2)
+      next_axi_drive();
+    read_expect(ADDR_CONTEXT + 12'h020, 32'h8008_0008, 32'hFFFF_FFFF, OKAY, "CONTEXT[8] written with late data");
+
+    // CONTROL acts only with byte 0 strobed
+    note("CONTROL run and stop");
+    axi_write(ADDR_CONTROL, 32'hFFFF_FFFF, 4'hE, OKAY, "CONTROL without byte 0");
+    repeat (8)
+      next_sample();
+    read_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, OKAY, "CONTROL after a write without byte 0");
+    expect_stopped = 1'b0;
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run");
+    start = cycle;
+    while (!pix_in_ready && cycle - start < 16)
+      next_sample();
+    if (!pix_in_ready)
+      fail("pix_in_ready not raised within 16 cycles of run");
+    read_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, OKAY, "CONTROL after run");
+    axi_write(ADDR_CONTROL, 32'h0, 4'h1, OKAY, "stop");
+    start = cycle;
+    while (pix_in_ready && cycle - start < 16)
+      next_sample();
+    if (pix_in_ready)
+      fail("pix_in_ready still 1 16 cycles after stop");
+    expect_stopped = 1'b1;
+    read_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, OKAY, "CONTROL after stop");
+    repeat (16)
+      next_sample();
+    expect_stopped = 1'b0;
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run again");
+    read_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, OKAY, "CONTROL after run again");
+
+    // framing errors on every cycle
+    note("framing errors back to back");
+    pix_enable = 1'b1;
+    burst_first = own_count;
+    for (int i = 0; i < 7; i++)
+      push_own(1'b1, descriptor(0, i, 20, 4'h0, 1'b0, 1'b0));
+    send_own_beats("framing burst");
+    for (int i = burst_first + 1; i < own_count; i++)
+      if (own_accept[i] != own_accept[i-1] + 1)
+        fail($sformatf("framing burst: beat %0d accepted in cycle %0d, beat %0d in %0d, expected back to back", i - 1, own_accept[i-1], i, own_accept[i]));
+    repeat (8)
+      next_sample();
+    read_expect(ADDR_FRAMING, 32'd7, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after 7 back-to-back errors");
+    read_expect(ADDR_STATUS, 32'h2, 32'hFFFF_FFFE, OKAY, "STATUS after framing errors");
+    read_expect(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS after framing errors");
+
+    // clear acts once and only with byte 0 strobed
+    note("clear");
+    axi_write(ADDR_CONTROL, 32'h3, 4'h2, OKAY, "clear without byte 0");
+    read_expect(ADDR_FRAMING, 32'd7, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after clear without byte 0");
+    axi_write(ADDR_CONTROL, 32'h3, 4'h1, OKAY, "clear");
+    read_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, OKAY, "CONTROL after clear");
+    read_expect(ADDR_FRAMING, 32'd0, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after clear");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFE, OKAY, "STATUS after clear");
+    burst_first = own_count;
+    for (int i = 0; i < 5; i++)
+      push_own(1'b1, descriptor(3, i, 20, 4'h0, 1'b1, 1'b0));
+    send_own_beats("second framing burst");
+    repeat (8)
+      next_sample();
+    read_expect(ADDR_FRAMING, 32'd5, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after clear and 5 errors");
+
+    // framing errors inside a macroblock
+    note("framing errors inside macroblocks");
+    axi_write(ADDR_CONTEXT + 12'h004, 32'h8004_0000, 4'hF, OKAY, "CONTEXT[1] for bench macroblocks");
+    push_macroblock(descriptor(1, 0, 20, 4'h0, 1'b1, 1'b1), 10, 11);
+    push_macroblock(descriptor(1, 0, 20, 4'h0, 1'b1, 1'b1), -1, 64);
+    for (int i = 0; i < 3; i++)
+      push_own(1'b0, 32'h5555_5555);
+    push_own(1'b1, 32'hAAAA_AAAA);
+    send_own_beats("framing errors inside macroblocks");
+    repeat (8)
+      next_sample();
+    read_expect(ADDR_FRAMING, 32'd7, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after early and missing pix_in_last");
+
+    // descriptor errors
+    note("descriptor errors");
+    axi_write(ADDR_CONTEXT + 12'h008, 32'h0004_0000, 4'hF, OKAY, "CONTEXT[2] disabled");
+    push_macroblock(descriptor(2, 0, 20, 4'h0, 1'b1, 1'b1), 63, 64);
+    push_macroblock(descriptor(1, 0, 52, 4'h0, 1'b1, 1'b1), 63, 64);
+    push_macroblock(descriptor(1, 4, 20, 4'h0, 1'b1, 1'b1), 63, 64);
+    push_macroblock(descriptor(1, 0, 20, 4'h1, 1'b1, 1'b1), 63, 64);
+    push_macroblock(descriptor(1, 3, 20, 4'h4, 1'b1, 1'b1), 63, 64);
+    send_own_beats("descriptor errors");
+    repeat (16)
+      next_sample();
+    read_expect(ADDR_CONFIG, 32'd5, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS after 5 descriptor errors");
+    read_expect(ADDR_STATUS, 32'h6, 32'hFFFF_FFFE, OKAY, "STATUS after both kinds of error");
+    read_expect(ADDR_MB_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, "MB_COUNT after dropped macroblocks");
+    axi_write(ADDR_CONTROL, 32'h3, 4'h1, OKAY, "clear");
+    read_expect(ADDR_FRAMING, 32'd0, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS after second clear");
+    read_expect(ADDR_CONFIG, 32'd0, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS after second clear");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS after second clear");
+
+    // traffic with register reads alongside
+    note("case traffic with register reads alongside");
+    pix_enable = 1'b0;
+    load_case(case_name);
+    write_contexts("CONTEXT set-up");
+    outputs_open = 1'b1;
+    pix_enable = 1'b1;
+    last_count = 32'h0;
+    fork
+      wait_case_done(3000);
+      begin
+        while (recon_ptr + 64 < recon_count) begin
+          start = recon_ptr;
+          axi_read(ADDR_STATUS, data, response, "STATUS during traffic");
+          if (src_ptr > 0 && start + 64 < recon_count && recon_ptr + 64 < recon_count && data[0] != 1'b1)
+            fail($sformatf("STATUS.busy reads 0 during traffic (STATUS %h)", data));
+          axi_read(ADDR_MB_COUNT, data, response, "MB_COUNT during traffic");
+          if (data < last_count || data > expected_mb_count)
+            fail($sformatf("MB_COUNT reads %0d after %0d, final value %0d", data, last_count, expected_mb_count));
+          last_count = data;
+          read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID during traffic");
+          repeat (40)
+            next_sample();
+        end
+      end
+    join
+    check_counters(0, "counters after traffic");
+  endtask
+
+  task automatic run_core_reset;
+    int target;
+    int release_cycle;
+    int free_context;
+    logic [15:0] used_first;
+    logic [15:0] used_second;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    // first case, abandoned in mid-pair
+    strict = 1'b1;
+    begin_case(case_name);
+    target = coef_count / 2 + 18;
+    while (coef_ptr < target && !finished)
+      next_sample();
+    used_first = 16'h0;
+    for (int i = 0; i < in_count; i++)
+      if (beat_is_descriptor[i])
+        used_first[in_mem[i][3:0]] = 1'b1;
+    axi_read(ADDR_MB_COUNT, data, response, "MB_COUNT before core reset");
+    note($sformatf("rst_n asserted at coefficient beat %0d of %0d, MB_COUNT %0d", coef_ptr, coef_count, data));
+    next_drive();
+    rst_n = 1'b0;
+    pix_enable = 1'b0;
+    outputs_open = 1'b0;
+    expect_stopped = 1'b1;
+
+    // registers during the core reset
+    read_expect(ADDR_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL.run during core reset");
+    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS during core reset");
+    read_expect(ADDR_MB_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, "MB_COUNT during core reset");
+    read_expect(ADDR_FRAMING, 32'h0, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS during core reset");
+    read_expect(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS during core reset");
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run during core reset");
+    load_case(second_case);
+    write_contexts("CONTEXT set-up during core reset");
+    used_second = 16'h0;
+    for (int i = 0; i < in_count; i++)
+      if (beat_is_descriptor[i])
+        used_second[in_mem[i][3:0]] = 1'b1;
+
+    // release: the core stays stopped since the run command was lost
+    pix_enable = 1'b1;
+    next_drive();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    repeat (40)
+      next_sample();
+    read_expect(ADDR_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL.run after core reset");
+    read_expect(ADDR_MB_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, "MB_COUNT after core reset");
+
+    // second case; its first beat waits with valid set for the first ready cycle
+    outputs_open = 1'b1;
+    expect_stopped = 1'b0;
+    axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run after core reset");
+    while (src_ptr == 0 && cycle - release_cycle < 400)
+      next_sample();
+    if (src_ptr == 0)
+      fail("first beat not accepted after run");
+    else if (accept_cycle[0] > write_present_cycle + 16)
+      fail($sformatf("first beat accepted in cycle %0d, the run write was taken after cycle %0d", accept_cycle[0], write_present_cycle));
+    else
+      note($sformatf("first beat after core reset accepted in cycle %0d, run write taken after cycle %0d", accept_cycle[0], write_present_cycle));
+    wait_case_done(3000);
+
+    // a context used before the reset needs first again
+    free_context = -1;
+    for (int c = 15; c >= 0; c--)
+      if (!used_second[c] && (used_first[c] || free_context < 0))
+        free_context = c;
+    if (free_context < 0) begin
+      fail("the second case uses every context, so none is left for the check of working copies after reset");
+    end else begin
+      note($sformatf("macroblock without first in context %0d", free_context));
+      axi_write(ADDR_CONTEXT + 12'(4 * free_context), 32'h8008_0000, 4'hF, OKAY, "enabled context without first");
+      push_macroblock(descriptor(free_context, 0, 26, 4'h0, 1'b1, 1'b0), 63, 64);
+      send_own_beats("macroblock without first");
+      repeat (400)
+        next_sample();
+    end
+    check_counters(1, "counters of the second case");
+  endtask
+
+  task automatic run_axi_reset;
+    int target;
+    int first_context;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    begin_case(case_name);
+    first_context = 0;
+    for (int c = 15; c >= 0; c--)
+      if (cfg_value[c][31])
+        first_context = c;
+    target = coef_count / 3 + 22;
+    while (coef_ptr < target && !finished)
+      next_sample();
+
+    // no working copy may load around the reset
+    hold_first = 16'hFFFF;
+    while (pix_in_valid && !beat_taken && !presenting_own && beat_is_descriptor[src_ptr] && in_mem[src_ptr][31])
+      next_sample();
+
+    // leave a write response outstanding, then reset the register file
+    note($sformatf("axi_rst_n asserted at coefficient beat %0d of %0d", coef_ptr, coef_count));
+    next_axi_drive();
+    s_axi_awaddr = 12'h020;
+    s_axi_wdata = 32'hFFFF_FFFF;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    next_axi_drive();
+    next_sample();
+    if (!s_axi_awready)
+      fail("write before axi_rst_n not taken");
+    next_axi_drive();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    next_sample();
+    if (!s_axi_bvalid)
+      fail("write before axi_rst_n: bvalid not raised");
+    next_axi_drive();
+    axi_rst_n = 1'b0;
+    s_axi_bready = 1'b1;
+    repeat (8) begin
+      next_sample();
+      if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
+        fail($sformatf("AXI outputs during axi_rst_n: awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+                       s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+    end
+
+    // release, then access in the first cycle after the synchronizer
+    next_axi_drive();
+    axi_rst_n = 1'b1;
+    next_axi_drive();
+    next_sample();
+    if (s_axi_bvalid)
+      fail("the response of a write taken before axi_rst_n came back after it");
+    fork
+      axi_write(ADDR_CONTEXT + 12'(4 * first_context), cfg_value[first_context], 4'hF, OKAY, "first write after axi_rst_n");
+      read_expect(ADDR_CONTEXT + 12'(4 * first_context), 32'h0, 32'hFFFF_FFFF, OKAY, "first read after axi_rst_n");
+    join
+    note($sformatf("first AXI write and read after axi_rst_n taken at the end of cycle %0d", write_present_cycle));
+
+    // register file reads its reset values, the core keeps running
+    read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, "ID after axi_rst_n");
+    read_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, OKAY, "CONTROL after axi_rst_n");
+    for (int c = 0; c < 16; c++)
+      read_expect(ADDR_CONTEXT + 12'(4 * c), c == first_context ? cfg_value[c] & CONTEXT_BITS : 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("CONTEXT[%0d] after axi_rst_n", c));
+    write_contexts("CONTEXT set-up after axi_rst_n");
+    hold_first = 16'h0;
+    wait_case_done(3000);
+    check_counters(0, "counters");
+  endtask
+
+  task automatic run_context_write;
+    int mid_frame;
+    int target_context;
+    int next_first;
+    int later_first;
+    logic [31:0] original;
+    logic [31:0] garbage;
+    logic [15:0] started;
+
+    // find a frame in progress and the context's next frame
+    load_case(case_name);
+    mid_frame = -1;
+    target_context = 0;
+    started = 16'h0;
+    for (int i = 0; i < in_count && mid_frame < 0; i++)
+      if (beat_is_descriptor[i]) begin
+        if (in_mem[i][31])
+          started[in_mem[i][3:0]] = 1'b1;
+        else if (started[in_mem[i][3:0]]) begin
+          mid_frame = i;
+          target_context = int'(in_mem[i][3:0]);
+        end
+      end
+    next_first = -1;
+    later_first = -1;
+    for (int i = mid_frame + 1; i < in_count && mid_frame >= 0; i++)
+      if (beat_is_descriptor[i] && in_mem[i][31] && int'(in_mem[i][3:0]) == target_context) begin
+        if (next_first < 0)
+          next_first = i;
+        else if (later_first < 0)
+          later_first = i;
+      end
+    if (mid_frame < 0 || next_first < 0) begin
+      fail($sformatf("case %s has no context with a frame in progress followed by a new frame", case_name));
+      return;
+    end
+    original = cfg_value[target_context];
+    garbage = (original ^ 32'h8001_0155) & CONTEXT_BITS;
+    note($sformatf("context %0d: write in mid-frame after beat %0d, next first descriptor at beat %0d", target_context, mid_frame, next_first));
+
+    write_contexts("CONTEXT set-up");
+    outputs_open = 1'b1;
+    start_core();
+    pix_enable = 1'b1;
+
+    // overwrite the configuration while the frame runs
+    while (src_ptr <= mid_frame && !finished)
+      next_sample();
+    hold_first[target_context] = 1'b1;
+    axi_write(ADDR_CONTEXT + 12'(4 * target_context), garbage, 4'hF, OKAY, "CONTEXT write in mid-frame");
+    read_expect(ADDR_CONTEXT + 12'(4 * target_context), garbage, 32'hFFFF_FFFF, OKAY, "CONTEXT in mid-frame");
+    while (src_ptr < next_first && !finished)
+      next_sample();
+
+    // restore it, then load the next frame's copy in the cycle a write is taken
+    axi_write(ADDR_CONTEXT + 12'(4 * target_context), original, 4'hF, OKAY, "CONTEXT restored");
+    stop_at = next_first;
+    hold_first[target_context] = 1'b0;
+    do
+      next_sample();
+    while (!(pix_in_ready && axi_clk == 1'b1 && !pix_in_valid) && !finished);
+    stop_at = -1;
+    axi_write(ADDR_CONTEXT + 12'(4 * target_context), garbage, 4'hF, OKAY, "CONTEXT write beside a first descriptor");
+    hold_first[target_context] = 1'b1;
+    if (accept_cycle[next_first] != write_present_cycle)
+      fail($sformatf("first descriptor %0d accepted in cycle %0d, the CONTEXT write was taken after cycle %0d",
+                     next_first, accept_cycle[next_first], write_present_cycle));
+    else
+      note($sformatf("first descriptor %0d accepted in cycle %0d, the cycle the CONTEXT write was taken", next_first, accept_cycle[next_first]));
+    axi_write(ADDR_CONTEXT + 12'(4 * target_context), original, 4'hF, OKAY, "CONTEXT restored");
+    hold_first[target_context] = 1'b0;
+    wait_case_done(3000);
+    check_counters(0, "counters");
+  endtask
+
+  // main sequence
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("gaps=%d", gap_percent))
+      gap_percent = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    if (random_state == 32'h0)
+      random_state = 32'h1;
+    case (test_name)
+      "axi": case_name = "slices";
+      "core_reset": case_name = "workload";
+      "axi_reset": case_name = "workload";
+      "context_write": case_name = "slices";
+      default: case_name = test_name;
+    endcase
+    second_case = "one_context";
+    if ($value$plusargs("case=%s", case_name))
+      note($sformatf("case %s from the command line", case_name));
+    if ($value$plusargs("second_case=%s", second_case))
+      note($sformatf("second case %s from the command line", second_case));
+    $display("run %s: case %s, gaps %0d%%, seed %0d", test_name, case_name, gap_percent, seed);
+
+    apply_resets();
+    case (test_name)
+      "workload", "one_context", "slices", "b_then_a", "qp_sweep", "errors": run_vectors();
+      "axi": run_axi();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "context_write": run_context_write();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
