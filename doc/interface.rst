@@ -100,7 +100,7 @@ Ports
 
 The AXI4-Lite port has no ``awprot`` or ``arprot``. Fields of the coefficient
 and reconstructed streams other than ``valid`` hold their last value between
-beats and are not checked there.
+beats, and the testbench checks that they do.
 
 Pixel input stream
 ------------------
@@ -284,8 +284,9 @@ is strobed.
 AXI4-Lite timing
 ~~~~~~~~~~~~~~~~
 
-The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1
-and no response is outstanding. It then raises ``s_axi_awready`` and
+A transfer is taken in the cycle of its address handshake. The slave takes a
+write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1 and no response
+is outstanding. It then raises ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle, and raises ``s_axi_bvalid`` in the
 next cycle until ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is 1
 and no read data is outstanding. ``s_axi_arready`` is 1 for one cycle and
@@ -338,7 +339,7 @@ synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
      - No effect
    * - Registers on ``axi_clk``
      - No effect. ``CONTROL.run`` reads 0 and a command written during the reset is lost
-     - Reset to 0. An AXI transfer is not taken during the reset. Writes already taken and not yet answered are lost with their response
+     - ``CONTEXT`` registers reset to 0. ``CONTROL.run`` still reads the core's state, which is unchanged. An AXI transfer is not taken during the reset. Writes already taken and not yet answered are lost with their response
    * - SRAM contents
      - Kept, but no later read uses a word written before the reset unless a new frame has written it
      - Kept

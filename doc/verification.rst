@@ -11,9 +11,10 @@ measures the throughput and latency figures at the ports.
 Vector files
 ------------
 
-Each case ``NAME`` has five files of hexadecimal lines for ``$readmemh``. Each
-line starts with a tag digit, 1 for an entry, and the list ends with a line
-whose tag is F (the rest of that line is 0).
+Each case ``NAME`` has six files of hexadecimal lines for ``$readmemh``. The
+first line of each is a ``//`` comment that names the generator. Each line
+after it starts with a tag digit, 1 for an entry, and the list ends with a
+line whose tag is F (the rest of that line is 0).
 
 .. list-table::
    :header-rows: 1
