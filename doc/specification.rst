@@ -410,8 +410,11 @@ Each field is written as soon as the block that finishes it ends, and read in
 the slot before the first block that needs it. Writes take cycles 14 and 15
 after the producing block's start (cycles 6 and 7 of the following slot, or
 ``T + 18`` and ``T + 19`` with 12-cycle slots), reads cycles ``SLOT - 4`` and
-``SLOT - 3`` of the slot before the consumer. Neither the mode memory nor the
-context memory nor the banks ever see a read and a write in one cycle.
+``SLOT - 3`` of the slot before the consumer. With pairs back to back no
+memory sees a read and a write in one cycle. When a pair starts a few cycles
+after ``S_prev + 32 x SLOT``, the previous pair's last writes can meet its
+first reads. The read then goes first and the write waits in its staging
+register for the next free cycle, at most two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +475,13 @@ margin column gives the cycles from that write to that read with pairs back to
 back. It is larger with 12-cycle slots. The tightest field is the second top
 word, which block 1 needs for its top-right pixels. It is written six cycles
 before it is read when the macroblock above was B of the previous pair, as in
-a frame one macroblock wide. No read ever has to wait
-for a write, so the store has no interlock: a simulation assertion in
-``nbr_store`` checks that no word is read while its write is still staged.
+a frame one macroblock wide. A delayed write still lands at least four
+cycles before that read, and every other pair start only adds margin. No read
+ever has to wait for a write, so the store has no interlock. A simulation
+assertion in ``nbr_store`` checks that no word is read while its write is
+still staged. For the mode memory it checks each half of a field on its own,
+because modes 10 and 11 of a column can be read while modes 14 and 15 of the
+same column are still staged.
 The corner written after block 7 is pixel 15 of the macroblock's top neighbor
 row, read with word ``2g + 1`` before block 1, whether or not the top is
 available.
@@ -505,7 +512,8 @@ copies stay on ``clk``, so no single-cycle event is lost.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain,
 each through a two-stage ``reset_sync`` on its own clock. The core also
-synchronizes ``axi_rst_n`` into ``clk`` and loads a context copy only when that
+synchronizes ``axi_rst_n`` into ``clk`` through a third ``reset_sync``
+(``u_rst_sync_cfg``) and loads a context copy as enabled only when that
 synchronized reset has been released for two cycles. An ``axi_rst_n``
 assertion therefore reaches the copy's load enable at the same edge at which it
 clears the register file, and a copy loaded at that edge is marked disabled, so

@@ -16,15 +16,17 @@ module cost_lane (
     logic [8:0] pair_sum [8];
     logic [8:0] penalty;
 
-    function automatic logic [7:0] distance(input logic [7:0] a, input logic [7:0] b);
-        return (a >= b) ? a - b : b - a;
-    endfunction
+    // Add absolute differences in pairs. |s - p| is the difference with its bits
+    // inverted when negative, plus the sign bit.
+    always_comb begin : difference
+        logic [8:0] first;
+        logic [8:0] second;
 
-    // Add absolute differences in pairs
-    always_comb begin
         for (int i = 0; i < 8; i++) begin
-            pair_next[i] = 9'(distance(source[16 * i +: 8], prediction[16 * i +: 8]))
-                         + 9'(distance(source[16 * i + 8 +: 8], prediction[16 * i + 8 +: 8]));
+            first = 9'(source[16 * i +: 8]) - 9'(prediction[16 * i +: 8]);
+            second = 9'(source[16 * i + 8 +: 8]) - 9'(prediction[16 * i + 8 +: 8]);
+            pair_next[i] = 9'(first[7:0] ^ {8{first[8]}}) + 9'(second[7:0] ^ {8{second[8]}})
+                         + 9'(first[8]) + 9'(second[8]);
         end
     end
 

@@ -53,7 +53,6 @@ module ingest (
   logic        role_q;
   logic        role_d;
   logic        cur_ok_q;
-  logic        cur_ok_d;
   logic        a_done_q;
   logic        a_done_d;
   logic        window_q;
@@ -69,6 +68,9 @@ module ingest (
   logic        config_q;
   logic        write_enable_q;
   logic [7:0]  write_address_q;
+  logic        buffer_enable_q;
+  logic [7:0]  buffer_address_q;
+  logic [31:0] buffer_data_q;
   logic [31:0] beat_q;
 
   // Working copies
@@ -114,14 +116,18 @@ module ingest (
   logic       desc_topright;
   logic       desc_topleft;
   logic       desc_first;
-  logic       sel_usable;
-  logic [7:0] sel_width;
-  logic       desc_ok;
+  logic       cand_usable;
+  logic [7:0] cand_width;
+  logic       cand_ok;
+  logic [3:0] late_context;
+  logic [7:0] late_mb_x;
+  logic       late_ok;
   logic       dependent;
   logic       mb_end;
   logic       mb_complete;
   logic       close_by_end;
   logic       close_by_candidate;
+  logic       a_in_progress;
 
   // Name the descriptor fields
   assign desc_context = pix_in_data[3:0];
@@ -156,15 +162,26 @@ module ingest (
     end
   end
 
-  // Check the descriptor against the copy it loads or finds
-  assign sel_usable = desc_first ? (cfg_usable[desc_context] && cfg_ok) : copy_usable_q[desc_context];
-  assign sel_width = desc_first ? cfg_width[desc_context] : copy_width_q[desc_context];
+  // Check a candidate for B against the copy it loads or finds. Only a candidate in A's
+  // context can close the pair, so the copy is selected by A's context, not by the port.
+  assign cand_usable = desc_first ? (cfg_usable[a_context_q] && cfg_ok) : copy_usable_q[a_context_q];
+  assign cand_width = desc_first ? cfg_width[a_context_q] : copy_width_q[a_context_q];
 
-  assign desc_ok = sel_usable
-                   && (desc_mb_x < sel_width)
+  assign cand_ok = cand_usable
+                   && (desc_mb_x < cand_width)
                    && (desc_qp <= 6'd51)
                    && !((desc_left || desc_topleft) && (desc_mb_x == 8'd0))
-                   && !(desc_topright && (({1'b0, desc_mb_x} + 9'd1) == {1'b0, sel_width}));
+                   && !(desc_topright && (({1'b0, desc_mb_x} + 9'd1) == {1'b0, cand_width}));
+
+  // Check every descriptor again in the next cycle, when its copy is loaded
+  assign late_context = beat_q[3:0];
+  assign late_mb_x = beat_q[11:4];
+
+  assign late_ok = copy_usable_q[late_context]
+                   && (late_mb_x < copy_width_q[late_context])
+                   && (beat_q[25:20] <= 6'd51)
+                   && !((beat_q[26] || beat_q[29]) && (late_mb_x == 8'd0))
+                   && !(beat_q[28] && (({1'b0, late_mb_x} + 9'd1) == {1'b0, copy_width_q[late_context]}));
 
   // Find a neighbor inside A
   assign dependent = (desc_context == a_context_q)
@@ -176,7 +193,7 @@ module ingest (
   assign mb_end = take_pixel && (count_q == 6'd63) && pix_in_last;
   assign mb_complete = mb_end && cur_ok_q;
   assign close_by_end = mb_complete && (role_q || cur_single_q);
-  assign close_by_candidate = take_descriptor && !pix_in_last && a_done_q && desc_ok && dependent;
+  assign close_by_candidate = take_descriptor && !pix_in_last && a_done_q && dependent && cand_ok;
   assign pair_closing = close_by_end || close_by_candidate;
 
   // The scheduler starts its first reads on this wider condition, which skips the slow checks
@@ -187,7 +204,6 @@ module ingest (
     state_d = state_q;
     count_d = count_q;
     role_d = role_q;
-    cur_ok_d = cur_ok_q;
     a_done_d = a_done_q;
     framing_d = 1'b0;
     config_d = 1'b0;
@@ -200,11 +216,9 @@ module ingest (
         count_d = 6'd0;
         if (close_by_candidate) begin
           role_d = 1'b0;
-          cur_ok_d = 1'b1;
           a_done_d = 1'b0;
         end else begin
           role_d = a_done_q;
-          cur_ok_d = desc_ok;
         end
       end
     end
@@ -249,7 +263,6 @@ module ingest (
       state_q <= STATE_DESCRIPTOR;
       count_q <= 6'd0;
       role_q <= 1'b0;
-      cur_ok_q <= 1'b0;
       a_done_q <= 1'b0;
       window_q <= 1'b1;
       ready_q <= 1'b0;
@@ -261,11 +274,12 @@ module ingest (
       config_q <= 1'b0;
       write_enable_q <= 1'b0;
       write_address_q <= 8'h00;
+      buffer_enable_q <= 1'b0;
+      buffer_address_q <= 8'h00;
     end else begin
       state_q <= state_d;
       count_q <= count_d;
       role_q <= role_d;
-      cur_ok_q <= cur_ok_d;
       a_done_q <= a_done_d;
       window_q <= window_d;
       ready_q <= window_d && run;
@@ -281,14 +295,22 @@ module ingest (
       cur_load_q <= take_descriptor && !pix_in_last;
       framing_q <= framing_d;
       config_q <= config_d;
-      write_enable_q <= take_pixel && cur_ok_q;
+      write_enable_q <= take_pixel;
       write_address_q <= {half_q, role_q, count_q};
+      buffer_enable_q <= write_enable_q;
+      buffer_address_q <= write_address_q;
     end
   end
 
   // Register every beat next to the port
   always_ff @(posedge clk) begin
     beat_q <= pix_in_data;
+  end
+
+  // Give the long way to the input buffer a cycle of its own. A pair's last pixel beat
+  // belongs to block 15, which is read many slots later, so the extra cycle is free.
+  always_ff @(posedge clk) begin
+    buffer_data_q <= beat_q;
   end
 
   // Load a working copy from its register on a first descriptor
@@ -302,17 +324,33 @@ module ingest (
       .gated_clk(copy_clk[c])
     );
 
+    logic       usable_q;
+    logic [9:0] base_q;
+    logic [7:0] width_q;
+
     always_ff @(posedge copy_clk[c] or negedge rst_n) begin
       if (!rst_n) begin
-        copy_usable_q[c] <= 1'b0;
+        usable_q <= 1'b0;
       end else begin
-        copy_usable_q[c] <= cfg_usable[c] && cfg_ok;
+        usable_q <= cfg_usable[c] && cfg_ok;
       end
     end
 
     always_ff @(posedge copy_clk[c]) begin
-      copy_base_q[c] <= cfg_base[c];
-      copy_width_q[c] <= cfg_width[c];
+      base_q <= cfg_base[c];
+      width_q <= cfg_width[c];
+    end
+
+    assign copy_usable_q[c] = usable_q;
+    assign copy_base_q[c] = base_q;
+    assign copy_width_q[c] = width_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_ok_q <= 1'b0;
+    end else if (cur_load_q) begin
+      cur_ok_q <= late_ok;
     end
   end
 
@@ -364,14 +402,16 @@ module ingest (
   end
 
   assign pix_in_ready = ready_q;
-  assign buf_write_enable = write_enable_q;
-  assign buf_write_address = write_address_q;
-  assign buf_write_data = beat_q;
+  assign buf_write_enable = buffer_enable_q;
+  assign buf_write_address = buffer_address_q;
+  assign buf_write_data = buffer_data_q;
   assign pair_waiting = waiting_q;
-  assign next_a_context = a_context_q;
-  assign next_a_qp = a_qp_q;
-  assign next_a_avail = a_avail_q;
-  assign next_a_column = a_column_q;
+  // A single A closes its own pair before its record is taken, so offer the one in progress
+  assign a_in_progress = !a_done_q && !waiting_q;
+  assign next_a_context = a_in_progress ? cur_context_q : a_context_q;
+  assign next_a_qp = a_in_progress ? cur_qp_q : a_qp_q;
+  assign next_a_avail = a_in_progress ? cur_avail_q : a_avail_q;
+  assign next_a_column = a_in_progress ? cur_column_q : a_column_q;
   assign next_b_present = b_present_q;
   assign next_b_context = b_context_q;
   assign next_b_qp = b_qp_q;

@@ -25,7 +25,7 @@ module mode_sel #(
     input  logic [3:0]                  blk_index,
     input  logic                        top_ok,
     input  logic                        left_ok,
-    input  logic                        corner_ok,
+    input  logic                        diagonal_ok,
 
     input  logic [MODE_LANES-1:0][12:0] lane_cost,
     input  logic                        first_pass_done,
@@ -103,7 +103,7 @@ module mode_sel #(
     logic       start_clk;
     logic       top_available;
     logic       left_available;
-    logic       corner_available;
+    logic       diagonal_available;
 
     assign left_neighbor = left_mode[blk_mb][{blk_index[3], blk_index[1]}];
     assign top_neighbor = top_mode[blk_mb][{blk_index[2], blk_index[0]}];
@@ -121,15 +121,17 @@ module mode_sel #(
         else most_probable <= top_neighbor;
         top_available <= top_ok;
         left_available <= left_ok;
-        corner_available <= top_ok && left_ok && corner_ok;
+        diagonal_available <= diagonal_ok;
     end
 
-    // Compare every pair of modes as soon as the later one has its cost. With two passes
-    // the first pass's costs are kept for the comparisons of the second.
-    logic [FIRST_MODES-1:0][12:0] first_cost;
-    logic                         first_clk;
-    logic                         second_clk;
-    logic [8:0][8:0]              ahead;
+    // Index of pair (j, k), j < k, in the comparison bits
+    function automatic int pair(input int j, input int k);
+        return j * (17 - j) / 2 + k - j - 1;
+    endfunction
+
+    // Compare every pair of modes as soon as the later one has its cost
+    logic [35:0] ahead;
+    logic        first_clk;
 
     clock_gate u_first_gate (
         .clk        (clk),
@@ -138,7 +140,27 @@ module mode_sel #(
         .gated_clk  (first_clk)
     );
 
+    for (genvar k = 1; k < FIRST_MODES; k++) begin : g_first
+        for (genvar j = 0; j < k; j++) begin : g_pair
+            logic not_worse;
+
+            always_ff @(posedge first_clk) begin
+                not_worse <= (lane_cost[j] <= lane_cost[k]);
+            end
+
+            assign ahead[pair(j, k)] = not_worse;
+        end
+    end
+
+    // Keep the first pass's costs for the comparisons of the second
     if (MODE_LANES < 9) begin : g_two_pass
+        logic [FIRST_MODES-1:0][12:0] first_cost;
+        logic                         second_clk;
+
+        always_ff @(posedge first_clk) begin
+            first_cost <= lane_cost[FIRST_MODES-1:0];
+        end
+
         clock_gate u_second_gate (
             .clk        (clk),
             .enable     (second_pass_done),
@@ -146,42 +168,22 @@ module mode_sel #(
             .gated_clk  (second_clk)
         );
 
-        always_ff @(posedge first_clk) begin
-            first_cost <= lane_cost[FIRST_MODES-1:0];
-        end
-    end else begin : g_one_pass
-        assign second_clk = 1'b0;
-        assign first_cost = '0;
-    end
+        for (genvar k = FIRST_MODES; k < 9; k++) begin : g_second
+            for (genvar j = 0; j < k; j++) begin : g_pair
+                logic        not_worse;
+                logic [12:0] earlier_cost;
 
-    for (genvar j = 0; j < 9; j++) begin : g_row
-        for (genvar k = 0; k < 9; k++) begin : g_column
-            if (k <= j) begin : g_unused
-                assign ahead[j][k] = 1'b0;
-            end else if (k < FIRST_MODES) begin : g_first
-                logic bit_value;
-
-                always_ff @(posedge first_clk) begin
-                    bit_value <= lane_cost[j] <= lane_cost[k];
+                if (j < FIRST_MODES) begin : g_kept
+                    assign earlier_cost = first_cost[j];
+                end else begin : g_lane
+                    assign earlier_cost = lane_cost[j - FIRST_MODES];
                 end
-
-                assign ahead[j][k] = bit_value;
-            end else if (j < FIRST_MODES) begin : g_across
-                logic bit_value;
 
                 always_ff @(posedge second_clk) begin
-                    bit_value <= first_cost[j] <= lane_cost[k - FIRST_MODES];
+                    not_worse <= (earlier_cost <= lane_cost[k - FIRST_MODES]);
                 end
 
-                assign ahead[j][k] = bit_value;
-            end else begin : g_second
-                logic bit_value;
-
-                always_ff @(posedge second_clk) begin
-                    bit_value <= lane_cost[j - FIRST_MODES] <= lane_cost[k - FIRST_MODES];
-                end
-
-                assign ahead[j][k] = bit_value;
+                assign ahead[pair(j, k)] = not_worse;
             end
         end
     end
@@ -189,15 +191,15 @@ module mode_sel #(
     // Keep the cheapest available mode, the lower one of equal costs
     logic [8:0] available;
 
-    assign available = {left_available, top_available, corner_available, corner_available,
-                        corner_available, top_available, 1'b1, left_available, top_available};
+    assign available = {left_available, top_available, diagonal_available, diagonal_available,
+                        diagonal_available, top_available, 1'b1, left_available, top_available};
 
     always_comb begin
         for (int k = 0; k < 9; k++) begin
             chosen[k] = available[k];
             for (int j = 0; j < 9; j++) begin
-                if (j < k) chosen[k] = chosen[k] && !(available[j] && ahead[j][k]);
-                if (j > k) chosen[k] = chosen[k] && !(available[j] && !ahead[k][j]);
+                if (j < k) chosen[k] = chosen[k] && !(available[j] && ahead[pair(j, k)]);
+                if (j > k) chosen[k] = chosen[k] && !(available[j] && !ahead[pair(k, j)]);
             end
         end
     end

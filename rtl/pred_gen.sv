@@ -42,8 +42,8 @@ module pred_gen #(
     localparam int DC = 31;
 
     // Value feeding pixel (x, y) of a mode. The neighbor ring runs L K J I M A B C D E F G H,
-    // 3-tap filter k is centred on ring pixel k and 2-tap filter k averages ring pixels k and k + 1.
-    function automatic int candidate_index(input int mode, input int x, input int y);
+    // 3-tap filter k is centered on ring pixel k and 2-tap filter k averages ring pixels k and k + 1.
+    function automatic int value_index(input int mode, input int x, input int y);
         int z;
         case (mode)
             0: return TOP + x;
@@ -205,9 +205,14 @@ module pred_gen #(
         end
     end
 
-    // Select the neighbors of the starting block
+    // Select the neighbors of the starting block, by position in each register set first,
+    // so that blk_mb drives only the last select
     logic [1:0]  block_x;
     logic [1:0]  block_y;
+    logic [31:0] set_top [2];
+    logic [31:0] set_right [2];
+    logic [31:0] set_left [2];
+    logic [7:0]  set_corner [2];
     logic [31:0] top_pixels;
     logic [31:0] right_pixels;
     logic [31:0] left_pixels;
@@ -215,14 +220,19 @@ module pred_gen #(
 
     assign block_x = {blk_index[2], blk_index[0]};
     assign block_y = {blk_index[3], blk_index[1]};
-    assign top_pixels = top_line[blk_mb][block_x];
-    assign left_pixels = left_column[blk_mb][block_y];
 
     always_comb begin
-        if (!topright_ok) right_pixels = {4{top_pixels[31:24]}};
-        else if (block_x == 2'd3) right_pixels = top_right[blk_mb];
-        else right_pixels = top_line[blk_mb][block_x + 2'd1];
+        for (int s = 0; s < 2; s++) begin
+            set_top[s] = top_line[s][block_x];
+            set_right[s] = block_x == 2'd3 ? top_right[s] : top_line[s][block_x + 2'd1];
+            set_left[s] = left_column[s][block_y];
+            set_corner[s] = diagonal[s][3'(block_x) + 3'd3 - 3'(block_y)];
+        end
     end
+
+    assign top_pixels = set_top[blk_mb];
+    assign right_pixels = topright_ok ? set_right[blk_mb] : {4{top_pixels[31:24]}};
+    assign left_pixels = set_left[blk_mb];
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
@@ -230,17 +240,20 @@ module pred_gen #(
             ring[5 + i] = top_pixels[8 * i +: 8];
             ring[9 + i] = right_pixels[8 * i +: 8];
         end
-        ring[4] = diagonal[blk_mb][3'(block_x) + 3'd3 - 3'(block_y)];
+        ring[4] = set_corner[blk_mb];
     end
 
-    // Filter the ring, repeating L and H at its ends
-    logic [7:0] value_next [31];
-    logic [9:0] top_sum_next;
-    logic [9:0] left_sum_next;
+    // Filter the ring, repeating L and H at its ends, and average the available sides
+    logic [7:0] value_next [32];
+    logic [9:0] top_sum;
+    logic [9:0] left_sum;
+
+    assign top_sum = 10'(ring[5]) + 10'(ring[6]) + 10'(ring[7]) + 10'(ring[8]);
+    assign left_sum = 10'(ring[0]) + 10'(ring[1]) + 10'(ring[2]) + 10'(ring[3]);
 
     always_comb begin
         for (int k = 0; k < 13; k++) begin
-            value_next[TAP3 + k] = 8'((10'(ring[k == 0 ? 0 : k - 1]) + 10'(ring[k]) + 10'(ring[k])
+            value_next[TAP3 + k] = 8'((10'(ring[k == 0 ? 0 : k - 1]) + (10'(ring[k]) << 1)
                                      + 10'(ring[k == 12 ? 12 : k + 1]) + 10'd2) >> 2);
         end
         for (int k = 0; k < 10; k++) begin
@@ -250,17 +263,15 @@ module pred_gen #(
             value_next[TOP + i] = ring[5 + i];
             value_next[LEFT + i] = ring[i];
         end
-        top_sum_next = 10'(ring[5]) + 10'(ring[6]) + 10'(ring[7]) + 10'(ring[8]);
-        left_sum_next = 10'(ring[0]) + 10'(ring[1]) + 10'(ring[2]) + 10'(ring[3]);
+        if (top_ok && left_ok) value_next[DC] = 8'((11'(top_sum) + 11'(left_sum) + 11'd4) >> 3);
+        else if (top_ok) value_next[DC] = 8'((top_sum + 10'd2) >> 2);
+        else if (left_ok) value_next[DC] = 8'((left_sum + 10'd2) >> 2);
+        else value_next[DC] = 8'd128;
     end
 
-    // Register the filtered values at the block start
+    // Register the values at the block start
     logic       value_clk;
-    logic [7:0] value [31];
-    logic [9:0] top_sum;
-    logic [9:0] left_sum;
-    logic       dc_top;
-    logic       dc_left;
+    logic [7:0] value [32];
 
     clock_gate u_value_gate (
         .clk        (clk),
@@ -271,28 +282,6 @@ module pred_gen #(
 
     always_ff @(posedge value_clk) begin
         value <= value_next;
-        top_sum <= top_sum_next;
-        left_sum <= left_sum_next;
-        dc_top <= top_ok;
-        dc_left <= left_ok;
-    end
-
-    // Average the available sides
-    logic [7:0] dc;
-    logic [7:0] candidate [32];
-
-    always_comb begin
-        if (dc_top && dc_left) dc = 8'((11'(top_sum) + 11'(left_sum) + 11'd4) >> 3);
-        else if (dc_top) dc = 8'((top_sum + 10'd2) >> 2);
-        else if (dc_left) dc = 8'((left_sum + 10'd2) >> 2);
-        else dc = 8'd128;
-    end
-
-    always_comb begin
-        for (int i = 0; i < DC; i++) begin
-            candidate[i] = value[i];
-        end
-        candidate[DC] = dc;
     end
 
     // Expand the nine predictions
@@ -300,7 +289,7 @@ module pred_gen #(
 
     for (genvar m = 0; m < 9; m++) begin : g_mode
         for (genvar p = 0; p < 16; p++) begin : g_pixel
-            assign prediction[m][p] = candidate[candidate_index(m, p % 4, p / 4)];
+            assign prediction[m][p] = value[value_index(m, p % 4, p / 4)];
         end
     end
 

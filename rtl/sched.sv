@@ -36,6 +36,7 @@ module sched #(
   output logic        ctx_read_issue,
   output logic [5:0]  ctx_read_word,
   output logic        read_mb,
+  output logic        read_live,
 
   output logic        mb_setup_valid,
   output logic        mb_setup_mb,
@@ -73,8 +74,6 @@ module sched #(
   // Running pair
   logic       run_half_q;
   logic [3:0] run_a_context_q;
-  logic [5:0] run_a_qp_q;
-  logic [3:0] run_a_avail_q;
   logic [9:0] run_a_column_q;
   logic       run_b_present_q;
   logic [3:0] run_b_context_q;
@@ -162,8 +161,6 @@ module sched #(
   always_ff @(posedge run_clk) begin
     run_half_q <= next_half;
     run_a_context_q <= next_a_context;
-    run_a_qp_q <= next_a_qp;
-    run_a_avail_q <= next_a_avail;
     run_a_column_q <= next_a_column;
     run_b_present_q <= next_b_present;
     run_b_context_q <= next_b_context;
@@ -230,10 +227,12 @@ module sched #(
           mode_read_issue = 1'b1;
           ctx_read_issue = 1'b1;
         end
-        4'd4: begin
+        4'd1: begin
           bank_read_issue = 1'b1;
           bank_read_word = {view_column, 1'b1};
           bank_read_field = 2'd1;
+        end
+        4'd4: begin
           mode_read_issue = 1'b1;
           mode_read_half = 1'b1;
         end
@@ -263,6 +262,9 @@ module sched #(
 
   assign mode_read_column = view_column;
   assign read_mb = next_mb;
+
+  // A read issued ahead of a start that did not come is dropped before its load
+  assign read_live = active_q;
 
   // Set up the macroblock after the first reads, start the block in step 4
   assign present_now = !epoch_q[0] || run_b_present_q;
