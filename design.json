@@ -24,19 +24,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "axi_clk", "period_ns": 15.0, "target_ns": 15.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 15.0,
+      "target_ns": 15.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "zunyite_imd_tb",
-    "files": ["tb/zunyite_imd_tb.sv"],
+    "files": [
+      "tb/zunyite_imd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +slot=12",
+      "+test=one_context +slot=12",
+      "+test=slices +slot=12",
+      "+test=b_then_a +slot=12",
+      "+test=qp_sweep +slot=12",
+      "+test=errors +gaps=50 +seed=5 +slot=12",
+      "+test=axi +slot=12",
+      "+test=core_reset +slot=12",
+      "+test=axi_reset +slot=12",
+      "+test=context_write +slot=12",
+      "+test=one_context +gaps=50 +seed=2 +slot=12",
+      "+test=b_then_a +gaps=50 +seed=3 +test_mode +slot=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/zunyite_model.py",
@@ -49,8 +82,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/zunyite_imd/setup.tcl",
-    "sdc": ["flow/constraints/zunyite_imd.func.sdc"]
+    "sdc": [
+      "flow/constraints/zunyite_imd.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_mb", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_mb",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

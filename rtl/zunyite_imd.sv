@@ -1,6 +1,6 @@
 // Zunyite-IMD top
 module zunyite_imd #(
-  parameter int MODE_LANES = 9
+  parameter int MODE_LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

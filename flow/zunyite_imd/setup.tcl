@@ -2,7 +2,7 @@
 
 # Design
 set design zunyite_imd
-set mode_lanes 9
+set mode_lanes 5
 set threads 8
 set build_dir build/zunyite_imd
 set report_dir $build_dir/reports
@@ -24,6 +24,10 @@ set mode_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set context_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set inbuf_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_masters [list $bank_master $mode_master $context_master $inbuf_master]
+
+# Constraints
+set func_sdc flow/constraints/zunyite_imd.func.sdc
+set shift_sdc flow/constraints/zunyite_imd.shift.sdc
 
 # Synthesis
 set clock_period_ps 7500
@@ -72,16 +76,20 @@ set place_density 0.60
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set scan_band 40.0
 set tie_fanout 8
-set signal_layers {Metal2 Metal5}
-set clock_layers {Metal3 Metal5}
 
 # Clock tree
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
+set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_margin 0.05
 set setup_margin 0.0
 
-# Constraints
-set func_sdc flow/constraints/zunyite_imd.func.sdc
-set shift_sdc flow/constraints/zunyite_imd.shift.sdc
+# Routing
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal3 Metal5}
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
