@@ -536,3 +536,97 @@ Sizing
 first synthesis as the one whose cell count lies nearer to 32,000 instances,
 and the testbench limits follow the slot (128, 410 and 16 cycles with nine
 lanes, 192, 538 and 24 with five).
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle, long side west to east. Utilization is the area
+of the standard cells and the macros over the core area, and 53% sets the
+outline. The flow derives the core from the synthesized netlist, with scan
+flops swapped in and 15% added for the clock tree and repair:
+
+``core area = (standard cells x 1.15 + macros) / 0.53``, width twice the
+height, rows of 3.78 um.
+
+The macros take 776,689 um2. The derivation with its figures is printed by
+the floorplan stage into ``reports/floorplan_derivation.txt``, and each run
+record in ``runs/`` gives the outline it used. The outline is fixed at RTL
+freeze.
+
+::
+
+   north: s_axi_*, scan_*, clk, axi_clk, resets, test_mode
+   +------+--------------------+-------------------------------------------+
+   |      | ctx 64x64  R0      |  mode 256x48 R0      axi_regs   sched      |
+   |      |   context channel  |                                           |
+   |      | bank 0  R0         |                                           |
+   | west |   channel 0        |  cost lanes                  fwd_quant    | east:
+   | pins | bank 1  MX         |                              inv_recon    | coef_out_*
+   | and  | bank 2  R0         |  3:1 select, read registers, out regs     | recon_out_*
+   | in-  |   channel 1        |  pred_gen, mode_sel                       |
+   | gest | bank 3  MX         |                                           |
+   |      | bank 4  R0         |  cost lanes                               |
+   |      |   channel 2        |                                           |
+   |      | bank 5  MX         |  inbuf 2P 256x32 MX, pins north           |
+   +------+--------------------+-------------------------------------------+
+
+The six banks form a column west of the centre as three face-to-face pairs.
+In each pair the upper bank is R0 (pins south) and the lower MX (pins north),
+so both pin rows face one 60 um channel at the same x positions. The channel
+holds the per-bit 2:1 select and the shared write data. The three channel
+outputs run east to the 3:1 select and the read registers, which sit against
+the column's east side level with channel 1, beside ``pred_gen``. The context
+memory sits on top of the column, R0, with its own channel above bank 0.
+Macros are placed R0 or MX only, since a rotation would turn their Metal4
+supply pins parallel to the Metal5 straps.
+
+No signal crosses a bank north to south, because the banks block Metal1 to
+Metal4 and Metal5 runs east to west. The prediction generator, lanes,
+selector and the forward and inverse paths lie east of the column in that
+order, so the loop through the inverse path stays in one region. The input
+buffer lies south of the lanes with its pins facing them, since its read feeds
+the slots. Paths that tolerate latency (input buffer writes, bank write-back,
+context traffic) cross the long distances, and the single-cycle reads do not.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+straps and TopMetal1 straps, and its block pins are the TopMetal1 straps.
+TopMetal2 is left to the chip. Every SRAM gets Metal5 straps across its
+Metal4 supply pins. Halos around macros are 20 um, and placement blockages
+keep logic out of the channel mouths beyond what the selects need.
+
+Neighbor read budget
+~~~~~~~~~~~~~~~~~~~~
+
+The neighbor read is the block's tightest single-cycle path: bank clock to
+output, the 2:1 select in the channel, about 1.1 mm of buffered wire for the
+worst bit (``A_DOUT[0]``, 10.6 um from the bank's west end, in channel 0 or
+2), the 3:1 select and the read register's setup. These figures are from the
+slow-corner Liberty views (1.08 V, 125 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period less setup uncertainty
+     - 7.25
+   * - Bank clock to ``A_DOUT``, 10-34 fF, with 5% late derate (5.18-5.23 x 1.05)
+     - 5.44-5.49
+   * - Clock path variation, 5% of about 1 ns of latency on each side
+     - 0.10
+   * - 2:1 select, sg13g2_mux2_1 at 0.17 ns slew and 23-39 fF, derated
+     - 0.34
+   * - 3:1 select, two levels of AND-OR or one mux2 and one AND-OR, derated
+     - 0.45
+   * - Setup of sg13g2_sdfrbp_1 at ``D`` for slews of 0.02-0.5 ns
+     - 0.32-0.39
+   * - Left for about 1.1 mm of buffered wire
+     - 0.39-0.50
+
+Buffered wire at this corner costs about 0.3-0.4 ns per millimetre, so the
+path closes with a margin of about 0.1 ns when the selects sit where the
+floorplan puts them. The reserve is useful skew: the bank clocks may arrive
+up to about 0.5 ns before the read registers' clocks, because the banks'
+input paths (address, enables and write data straight from flops) have
+several nanoseconds to spare. The placed timing in ``runs/`` lists every
+bank-to-read-register path with its slack.

@@ -6,7 +6,10 @@ the input beats and the context configuration, with the algorithms and the
 pair rules of :doc:`specification` and :doc:`interface`. It writes the
 testbench's vectors into ``tests/cases/``. The self-checking testbench
 (``tb/``) drives the ports, compares every output beat with the vectors, and
-measures the throughput and latency figures at the ports.
+measures the throughput and latency figures at the ports. It also judges
+``pix_in_ready`` and every AXI output in every cycle in which
+:doc:`interface` fixes their values, and checks that the fields of both east
+streams hold their last value between beats.
 
 Vector files
 ------------
@@ -36,8 +39,8 @@ line whose tag is F (the rest of that line is 0).
      - 12
      - 47:44 tag, 43:40 context, 39:36 block, 33:32 row, 31:0 data
    * - ``NAME.pairs.hex``
-     - 13
-     - 51:48 tag, 47:32 index in ``NAME.in.hex`` of the pair's first beat, 31:16 number of coefficient beats of the pair, 15:0 number of reconstructed beats of the pair
+     - 17
+     - 67:64 tag, 63:48 index in ``NAME.in.hex`` of the beat that closes the pair, 47:32 index of the pair's first beat, 31:16 number of coefficient beats of the pair, 15:0 number of reconstructed beats of the pair
    * - ``NAME.status.hex``
      - 9
      - 35:32 tag, 31:0 expected ``MB_COUNT``, ``FRAMING_ERRORS`` and ``CONFIG_ERRORS`` on lines 0-2 after the case
@@ -109,7 +112,10 @@ waiting for a partner at the end.
 
 In ``NAME.pairs.hex`` the first beat of a pair is the first beat of its
 macroblock A. This is A's descriptor, or A's first pixel beat when its
-descriptor closed the previous pair. Beats of dropped macroblocks belong to no
+descriptor closed the previous pair. The beat that closes a pair is the last
+pixel beat of its last macroblock, or the descriptor of the dependent
+candidate that closed A's window. The testbench takes the pair's start and the
+reopening of the window from it. Beats of dropped macroblocks belong to no
 pair.
 
 .. list-table::
@@ -165,6 +171,13 @@ pair.
      - 0
      - 0
      - 0
+   * - ``dependent``
+     - 6240
+     - 80
+     - 80
+     - 80
+     - 0
+     - 16
 
 ``workload``
    Sixteen contexts, each a frame 3 macroblocks wide and 2 high, are sent
@@ -215,3 +228,39 @@ pair.
    stripe and binary content placed against opposite levels gives levels up to
    1625 (the largest possible is 1632), dequantized coefficients up to 16326
    and inverse transform values up to 20992.
+
+``dependent``
+   Each of the sixteen contexts, 2 macroblocks wide, sends (0, 0), (1, 0), a
+   macroblock at column 2 that the width rules out, (0, 1) and (1, 1), then a
+   new frame whose (0, 0) has ``first`` set and claims its top-right. Every
+   candidate after the first is dependent on A, by the left, the top-right,
+   the left and the top-right claim in turn, so every macroblock runs alone and
+   A's window is closed by a dependent candidate in every context, with and
+   without ``first``. The candidate beyond the width is dropped while A waits.
+   The testbench sends this case in its AXI run, with register reads alongside.
+
+Four-state check
+----------------
+
+The testbench runs on Verilator, which has no unknown values. A short Icarus
+Verilog simulation (``tests/fourstate/``) therefore checks that no control
+output (``pix_in_ready``, both ``valid`` outputs and the AXI ready, valid and
+response outputs) is ever X or Z once the resets have acted. It configures two
+contexts, starts the core and sends four macroblocks in three pairs with a
+framing error between them, and then reads the counters back.
+
+::
+
+   tests/run_fourstate.sh
+   tests/run_fourstate.sh --netlist LIST
+
+Icarus cannot read the RTL's unpacked array parameters, so the script first
+writes the RTL out as plain Verilog with Yosys (``read_slang``). With
+``--netlist`` it simulates the files named in ``LIST``, one a line (a netlist
+followed by the kit's ``sg13g2_udp.v`` and ``sg13g2_stdcell.v``, for which
+``$PDK_ROOT`` may be written), in place of the RTL. ``--rtl LIST`` takes
+another set of RTL files. The SRAM macros always take the kit's functional
+models. The last line is ``fourstate: 1 passed, 0 failed`` when the check
+passes. To see the check fail, remove the reset of ``run_q`` in ``axi_regs``
+from a copy of the RTL in ``build/`` and pass the copy with ``--rtl``.
+``pix_in_ready`` is then unknown from the release of ``rst_n`` on.

@@ -286,6 +286,32 @@ def case_errors(rng):
     return config, stream.beats
 
 
+def case_dependent(rng):
+    config = [0] * 16
+    bases = (0, 47, 95, 127, 191, 255, 300, 383, 447, 511, 560, 600, 640, 700, 720, 766)
+    for context, base in enumerate(bases):
+        config[context] = model.encode_context(base, 2)
+
+    # Close A's window by each kind of dependent candidate, in every context
+    stream = Stream()
+    for context in range(16):
+        qp = rng.randrange(52)
+        images = [paint(rng, 2, 2, lambda x, y: rng.choice(MIXED_KINDS)) for _ in range(2)]
+
+        def good(x, y, image=0, **flags):
+            desc = descriptor(context, x, y, qp, 2, first=(x, y) == (0, 0), **flags)
+            stream.good(desc, macroblock_words(images[image], x, y))
+
+        # Left, a candidate beyond the width, top-right, left, then a new frame claiming the top-right
+        good(0, 0)
+        good(1, 0)
+        stream.good(descriptor(context, 2, 0, qp, 2), noise_words(rng))
+        good(0, 1)
+        good(1, 1)
+        good(0, 0, image=1, single=True, avail_topright=True)
+    return config, stream.beats
+
+
 def case_qp_sweep(rng):
     config = [0] * 16
     for context, base in enumerate((60, 260, 460, 660)):
@@ -320,6 +346,7 @@ CASES = (
     ("b_then_a", 14, case_b_then_a),
     ("errors", 15, case_errors),
     ("qp_sweep", 16, case_qp_sweep),
+    ("dependent", 17, case_dependent),
 )
 
 
@@ -335,13 +362,14 @@ def vector_files(config, beats, result):
     coef = [beat.context << 88 | beat.block << 84 | beat.row << 80 | beat.mode << 76 | beat.coded << 72 | beat.data
             for beat in result.coef]
     recon = [beat.context << 40 | beat.block << 36 | beat.row << 32 | beat.data for beat in result.recon]
-    pairs = [first << 32 | coef_count << 16 | recon_count for first, coef_count, recon_count, _ in result.pairs]
+    pairs = [last << 48 | first << 32 | coef_count << 16 | recon_count
+             for first, coef_count, recon_count, _, last in result.pairs]
     return {
         "cfg": hex_lines(config, 9),
         "in": hex_lines([last << 32 | data for last, data in beats], 10),
         "coef": hex_lines(coef, 24),
         "recon": hex_lines(recon, 12),
-        "pairs": hex_lines(pairs, 13),
+        "pairs": hex_lines(pairs, 17),
         "status": hex_lines(result.status, 9),
     }
 
@@ -352,7 +380,7 @@ def independent(config, beats, result):
     copies = [model.ContextConfig(rng.randrange(700), rng.randrange(1, 60), True) for _ in range(16)]
     other = model.run(config, beats, fill_seed=12345, copies=copies)
     return (other.coef == result.coef and other.recon == result.recon
-            and [p[:3] for p in other.pairs] == [p[:3] for p in result.pairs] and other.status == result.status)
+            and [p[:3] + p[4:] for p in other.pairs] == [p[:3] + p[4:] for p in result.pairs] and other.status == result.status)
 
 
 def summary(name, beats, result):
@@ -393,7 +421,7 @@ def build(name, seed, make):
         used = {mb.desc.qp for pair in result.pairs for mb in pair[3]}
         if used != set(range(52)):
             problems.append("QPs missing: %s" % sorted(set(range(52)) - used))
-    if max(first for first, _, _, _ in result.pairs) >= 1 << 16:
+    if max(pair[4] for pair in result.pairs) >= 1 << 16:
         problems.append("beat index beyond 16 bits")
     return vector_files(config, beats, result), problems
 

@@ -65,7 +65,7 @@ Neighbors = namedtuple("Neighbors", "top corner left top_modes left_modes")
 BlockResult = namedtuple(
     "BlockResult", "index mode mpm flag rem coded levels recon peak_level peak_dequant peak_inverse"
 )
-Pair = namedtuple("Pair", "a b first_beat")
+Pair = namedtuple("Pair", "a b first_beat last_beat")
 CoefBeat = namedtuple("CoefBeat", "context block row mode coded data")
 ReconBeat = namedtuple("ReconBeat", "context block row data")
 
@@ -213,7 +213,7 @@ class Ingest:
             mb.role, mb.first_beat = "A", index
         elif depends_on(mb.desc, self.pending.desc):
             # Close A's window on a dependent candidate
-            self.pairs.append(Pair(self.pending, None, self.pending.first_beat))
+            self.pairs.append(Pair(self.pending, None, self.pending.first_beat, index))
             self.pending = None
             mb.role, mb.first_beat = "A", index + 1
         else:
@@ -241,14 +241,14 @@ class Ingest:
             self.config_errors += 1
             self.dropped.append((mb.descriptor_beat, mb.error))
             return
-        self.finish(mb)
+        self.finish(mb, index)
 
-    def finish(self, mb):
+    def finish(self, mb, index):
         if mb.role == "B":
-            self.pairs.append(Pair(self.pending, mb, self.pending.first_beat))
+            self.pairs.append(Pair(self.pending, mb, self.pending.first_beat, index))
             self.pending = None
         elif mb.desc.single:
-            self.pairs.append(Pair(mb, None, mb.first_beat))
+            self.pairs.append(Pair(mb, None, mb.first_beat, index))
         else:
             self.pending = mb
 
@@ -673,7 +673,7 @@ def run(config, beats, fill_seed=None, copies=None):
         coef, recon = pair_beats(runs)
         result.coef += coef
         result.recon += recon
-        result.pairs.append((pair.first_beat, len(coef), len(recon), [mb for mb, _ in runs]))
+        result.pairs.append((pair.first_beat, len(coef), len(recon), [mb for mb, _ in runs], pair.last_beat))
         for _, encoded in runs:
             result.blocks += encoded.blocks
         macroblocks += len(runs)
@@ -913,9 +913,9 @@ def trace(prefix):
     for beat, reason in result.dropped:
         print("dropped macroblock at beat %d: %s" % (beat, reason))
     blocks = iter(result.blocks)
-    for number, (first, _, _, members) in enumerate(result.pairs):
+    for number, (first, _, _, members, last) in enumerate(result.pairs):
         names = ["c%d (%d, %d)" % (mb.desc.context, mb.desc.mb_x, mb.desc.mb_y) for mb in members]
-        print("pair %d from beat %d: %s" % (number, first, " + ".join(names)))
+        print("pair %d from beat %d to %d: %s" % (number, first, last, " + ".join(names)))
         for name in names:
             for _ in range(16):
                 block = next(blocks)

@@ -157,7 +157,7 @@ module zunyite_imd_tb;
   logic [39:0] in_mem [0:IN_LINES-1];
   logic [95:0] coef_mem [0:OUT_LINES-1];
   logic [47:0] recon_mem [0:OUT_LINES-1];
-  logic [51:0] pair_mem [0:PAIR_LINES-1];
+  logic [67:0] pair_mem [0:PAIR_LINES-1];
   logic [35:0] status_mem [0:3];
   int in_count = 0;
   int coef_count = 0;
@@ -188,6 +188,21 @@ module zunyite_imd_tb;
   int recon_last_cycle = 0;
   int worst_latency = 0;
   int worst_loop = 0;
+
+  // expected pair starts and ingest window
+  int expected_start [0:PAIR_LINES-1];
+  int next_close = 0;
+  int window_reopen_cycle = 0;
+  logic core_running = 1'b0;
+  logic command_pending = 1'b0;
+  logic command_run = 1'b0;
+  int command_cycle = 0;
+
+  // last beat of each east stream, for the hold check
+  logic coef_seen = 1'b0;
+  logic [77:0] coef_kept = '0;
+  logic recon_seen = 1'b0;
+  logic [41:0] recon_kept = '0;
 
   // pixel source state
   logic pix_enable = 1'b0;
@@ -374,7 +389,7 @@ module zunyite_imd_tb;
       while (recon_count < OUT_LINES - 1 && recon_mem[recon_count][47:44] == 4'h1)
         recon_count++;
       pair_count = 0;
-      while (pair_count < PAIR_LINES - 1 && pair_mem[pair_count][51:48] == 4'h1)
+      while (pair_count < PAIR_LINES - 1 && pair_mem[pair_count][67:64] == 4'h1)
         pair_count++;
       if (in_mem[in_count][39:36] != 4'hF)
         fail($sformatf("%s.in.hex: line %0d has tag %h, expected 1 or the end line F", name, in_count, in_mem[in_count][39:36]));
@@ -382,8 +397,8 @@ module zunyite_imd_tb;
         fail($sformatf("%s.coef.hex: line %0d has tag %h, expected 1 or F", name, coef_count, coef_mem[coef_count][95:92]));
       if (recon_mem[recon_count][47:44] != 4'hF)
         fail($sformatf("%s.recon.hex: line %0d has tag %h, expected 1 or F", name, recon_count, recon_mem[recon_count][47:44]));
-      if (pair_mem[pair_count][51:48] != 4'hF)
-        fail($sformatf("%s.pairs.hex: line %0d has tag %h, expected 1 or F", name, pair_count, pair_mem[pair_count][51:48]));
+      if (pair_mem[pair_count][67:64] != 4'hF)
+        fail($sformatf("%s.pairs.hex: line %0d has tag %h, expected 1 or F", name, pair_count, pair_mem[pair_count][67:64]));
       for (int i = 0; i < 16; i++) begin
         if (cfg_mem[i][35:32] != 4'h1)
           fail($sformatf("%s.cfg.hex: line %0d has tag %h, expected 1", name, i, cfg_mem[i][35:32]));
@@ -449,8 +464,11 @@ module zunyite_imd_tb;
         recon_total += int'(pair_mem[p][15:0]);
         pair_recon_end[p] = recon_total;
       end
-      for (int p = 0; p < pair_count; p++)
-        pair_last_beat[p] = p + 1 < pair_count ? pair_first_beat[p+1] - 1 : in_count - 1;
+      for (int p = 0; p < pair_count; p++) begin
+        pair_last_beat[p] = int'(pair_mem[p][63:48]);
+        if (pair_last_beat[p] < pair_first_beat[p] || pair_last_beat[p] >= in_count || (p + 1 < pair_count && pair_last_beat[p] >= pair_first_beat[p+1]))
+          fail($sformatf("%s.pairs.hex: pair %0d closes at beat %0d", name, p, pair_last_beat[p]));
+      end
       if (coef_total != coef_count || recon_total != recon_count)
         fail($sformatf("%s.pairs.hex: pairs hold %0d coefficient and %0d reconstructed beats, the files %0d and %0d", name, coef_total, recon_total, coef_count, recon_count));
       for (int i = 0; i < coef_count && i < recon_count; i += 4)
@@ -458,6 +476,9 @@ module zunyite_imd_tb;
           fail($sformatf("%s: block %0d is context %0d block %0d in the coefficient file but context %0d block %0d in the reconstruction file", name, i / 4, coef_mem[i][91:88], coef_mem[i][87:84], recon_mem[i][43:40], recon_mem[i][39:36]));
 
       // reset stream state
+      for (int p = 0; p < pair_count; p++)
+        expected_start[p] = -1;
+      next_close = 0;
       coef_ptr = 0;
       recon_ptr = 0;
       src_ptr = 0;
@@ -558,21 +579,16 @@ module zunyite_imd_tb;
   // Output checkers
 
   task automatic check_pair_start(input int pair);
-    int last_cycle;
-    int expected;
     int first_cycle;
-    last_cycle = accept_cycle[pair_last_beat[pair]];
-    if (last_cycle < 0) begin
+    if (expected_start[pair] < 0) begin
       fail($sformatf("pair %0d started before its last beat %0d was accepted", pair, pair_last_beat[pair]));
       return;
     end
-    expected = last_cycle + START_DELAY;
-    if (pair > 0 && expected < pair_start[pair-1] + pair_cycles)
-      expected = pair_start[pair-1] + pair_cycles;
-    if (pair_start[pair] != expected)
+    if (pair_start[pair] != expected_start[pair])
       fail($sformatf("pair %0d starts in cycle %0d (coefficient row 0 in %0d), expected %0d: last beat %0d accepted in %0d, previous start %0d",
-                     pair, pair_start[pair], pair_start[pair] + coef_delay, expected, pair_last_beat[pair], last_cycle, pair > 0 ? pair_start[pair-1] : -1));
-    if (pair > 0) begin
+                     pair, pair_start[pair], pair_start[pair] + coef_delay, expected_start[pair], pair_last_beat[pair],
+                     accept_cycle[pair_last_beat[pair]], pair > 0 ? pair_start[pair-1] : -1));
+    if (strict && pair > 0) begin
       first_cycle = accept_cycle[pair_first_beat[pair]];
       if (first_cycle != pair_start[pair-1] + window_open)
         fail($sformatf("pair %0d: first beat %0d accepted in cycle %0d, expected %0d (previous pair start %0d + %0d)",
@@ -610,8 +626,7 @@ module zunyite_imd_tb;
         if (pair > 0 && pair_start[pair-1] >= 0 && pair_start[pair] < pair_start[pair-1] + pair_cycles)
           fail($sformatf("pair %0d starts in cycle %0d, less than %0d cycles after pair %0d (cycle %0d)",
                          pair, pair_start[pair], pair_cycles, pair - 1, pair_start[pair-1]));
-        if (strict)
-          check_pair_start(pair);
+        check_pair_start(pair);
       end else begin
         expected_cycle = pair_start[pair] + slot_cycles * block_slot[block] + coef_delay;
         if (cycle != expected_cycle)
@@ -692,6 +707,60 @@ module zunyite_imd_tb;
     last_progress = cycle;
   endtask
 
+  // Expected starts of the pairs closed so far, and the cycle the window reopens
+  task automatic follow_window;
+    int closed;
+    int start;
+    while (next_close < pair_count && accept_cycle[pair_last_beat[next_close]] >= 0 && accept_cycle[pair_last_beat[next_close]] < cycle) begin
+      closed = accept_cycle[pair_last_beat[next_close]];
+      start = closed + START_DELAY;
+      if (next_close > 0 && start < expected_start[next_close-1] + pair_cycles)
+        start = expected_start[next_close-1] + pair_cycles;
+      expected_start[next_close] = start;
+      window_reopen_cycle = start + window_open;
+      next_close++;
+    end
+  endtask
+
+  // A command acts at the end of the second cycle after the write is taken, and pix_in_ready
+  // follows the core's state one cycle later, so the cycle in between is not judged.
+  task automatic check_ready;
+    logic expected;
+    follow_window();
+    if (command_pending && cycle >= command_cycle + 4) begin
+      core_running = command_run;
+      command_pending = 1'b0;
+    end
+    if (command_pending && cycle == command_cycle + 3)
+      return;
+    expected = core_running && cycle >= window_reopen_cycle;
+    if (pix_in_ready != expected)
+      fail($sformatf("pix_in_ready %0d, expected %0d: core %s, window %s (reopens in cycle %0d)", pix_in_ready, expected,
+                     core_running ? "running" : "stopped", cycle >= window_reopen_cycle ? "open" : "closed", window_reopen_cycle));
+  endtask
+
+  // Every field other than valid holds its value from the last beat.
+  task automatic check_hold;
+    logic [77:0] coef_fields;
+    logic [41:0] recon_fields;
+    coef_fields = {coef_out_data, coef_out_mode, coef_out_coded, coef_out_context, coef_out_block, coef_out_row};
+    recon_fields = {recon_out_data, recon_out_context, recon_out_block, recon_out_row};
+    if (coef_out_valid) begin
+      coef_kept = coef_fields;
+      coef_seen = 1'b1;
+    end else if (coef_seen && coef_fields != coef_kept) begin
+      fail($sformatf("coefficient stream changed between beats: data %h mode %h coded %0d context %0d block %0d row %0d, last beat %h",
+                     coef_out_data, coef_out_mode, coef_out_coded, coef_out_context, coef_out_block, coef_out_row, coef_kept));
+    end
+    if (recon_out_valid) begin
+      recon_kept = recon_fields;
+      recon_seen = 1'b1;
+    end else if (recon_seen && recon_fields != recon_kept) begin
+      fail($sformatf("reconstructed stream changed between beats: data %h context %0d block %0d row %0d, last beat %h",
+                     recon_out_data, recon_out_context, recon_out_block, recon_out_row, recon_kept));
+    end
+  endtask
+
   initial begin : output_check
     forever begin
       next_sample();
@@ -701,15 +770,136 @@ module zunyite_imd_tb;
             fail($sformatf("coef_out_valid %0d recon_out_valid %0d while rst_n is asserted", coef_out_valid, recon_out_valid));
           if (pix_in_ready)
             fail("pix_in_ready is 1 while rst_n is asserted");
+          core_running = 1'b0;
+          command_pending = 1'b0;
+          window_reopen_cycle = 0;
+          coef_seen = 1'b0;
+          recon_seen = 1'b0;
         end else begin
           if (expect_stopped && pix_in_ready)
             fail("pix_in_ready is 1 while the core is stopped");
+          check_ready();
+          check_hold();
           if (coef_out_valid)
             check_coef();
           if (recon_out_valid)
             check_recon();
         end
       end
+    end
+  end
+
+  // AXI4-Lite monitor. It samples once per axi_clk cycle, in the cycle's second clk cycle,
+  // where the inputs for the coming edge are already driven. Every output is judged against
+  // the handshake rules and a copy of the CONTEXT registers.
+
+  function automatic logic [1:0] write_answer(input logic [11:0] address);
+    return (address == ADDR_CONTROL || (address[11:6] == 6'b000100 && address[1:0] == 2'b00)) ? OKAY : SLVERR;
+  endfunction
+
+  initial begin : axi_monitor
+    int live;
+    logic [31:0] shadow [0:15];
+    logic [31:0] byte_mask;
+    logic [3:0] index;
+    logic aw_valid_q, w_valid_q, awready_q, bvalid_q, bready_q;
+    logic ar_valid_q, arready_q, rvalid_q, rready_q;
+    logic [11:0] awaddr_q, araddr_q;
+    logic [31:0] wdata_q, rdata_q;
+    logic [3:0] wstrb_q;
+    logic [1:0] bresp_q, rresp_q;
+    logic want_awready, want_bvalid, want_arready, want_rvalid;
+    logic [1:0] want_bresp, want_rresp;
+    logic [31:0] want_rdata, rdata_mask;
+    live = 0;
+    for (int c = 0; c < 16; c++)
+      shadow[c] = 32'h0;
+    {aw_valid_q, w_valid_q, awready_q, bvalid_q, bready_q, ar_valid_q, arready_q, rvalid_q, rready_q} = '0;
+    {awaddr_q, araddr_q, wdata_q, rdata_q, wstrb_q, bresp_q, rresp_q} = '0;
+    forever begin
+      next_sample();
+      if (axi_clk != 1'b0)
+        continue;
+
+      // the register file is in reset until two edges after the release, unless test_mode bypasses it
+      if (!axi_rst_n)
+        live = 0;
+      else if (live < 4)
+        live++;
+
+      if (live < (test_mode ? 2 : 4)) begin
+        for (int c = 0; c < 16; c++)
+          shadow[c] = axi_rst_n ? shadow[c] : 32'h0;
+        want_awready = 1'b0;
+        want_bvalid = 1'b0;
+        want_arready = 1'b0;
+        want_rvalid = 1'b0;
+      end else begin
+        want_awready = aw_valid_q && w_valid_q && !awready_q && !bvalid_q;
+        want_bvalid = (awready_q && aw_valid_q && w_valid_q) || (bvalid_q && !bready_q);
+        want_arready = ar_valid_q && !arready_q && !rvalid_q;
+        want_rvalid = (arready_q && ar_valid_q) || (rvalid_q && !rready_q);
+      end
+      want_bresp = (awready_q && aw_valid_q && w_valid_q) ? write_answer(awaddr_q) : bresp_q;
+      want_rresp = rresp_q;
+      want_rdata = rdata_q;
+      rdata_mask = 32'hFFFF_FFFF;
+
+      // answer of a read taken in the previous cycle, from the registers before that cycle's write
+      if (arready_q && ar_valid_q) begin
+        want_rresp = OKAY;
+        want_rdata = 32'h0;
+        rdata_mask = 32'h0;
+        if (araddr_q == ADDR_ID) begin
+          want_rdata = ID_VALUE;
+          rdata_mask = 32'hFFFF_FFFF;
+        end else if (araddr_q == ADDR_CONTROL) begin
+          rdata_mask = 32'hFFFF_FFFE;
+        end else if (araddr_q == ADDR_STATUS) begin
+          rdata_mask = 32'hFFFF_FFF8;
+        end else if (araddr_q == ADDR_MB_COUNT || araddr_q == ADDR_FRAMING || araddr_q == ADDR_CONFIG) begin
+          rdata_mask = 32'h0;
+        end else if (araddr_q[11:6] == 6'b000100 && araddr_q[1:0] == 2'b00) begin
+          want_rdata = shadow[araddr_q[5:2]];
+          rdata_mask = 32'hFFFF_FFFF;
+        end else begin
+          want_rresp = SLVERR;
+        end
+      end
+
+      // update the CONTEXT copy with the write taken in the previous cycle
+      if (awready_q && aw_valid_q && w_valid_q && write_answer(awaddr_q) == OKAY && awaddr_q != ADDR_CONTROL) begin
+        index = awaddr_q[5:2];
+        byte_mask = {{8{wstrb_q[3]}}, {8{wstrb_q[2]}}, {8{wstrb_q[1]}}, {8{wstrb_q[0]}}};
+        shadow[index] = ((shadow[index] & ~byte_mask) | (wdata_q & byte_mask)) & CONTEXT_BITS;
+      end
+
+      if (judge) begin
+        if (s_axi_awready != want_awready || s_axi_wready != want_awready)
+          fail($sformatf("AXI monitor: awready %0d wready %0d, expected %0d", s_axi_awready, s_axi_wready, want_awready));
+        if (s_axi_bvalid != want_bvalid)
+          fail($sformatf("AXI monitor: bvalid %0d, expected %0d", s_axi_bvalid, want_bvalid));
+        else if (s_axi_bvalid && s_axi_bresp != want_bresp)
+          fail($sformatf("AXI monitor: bresp %0d, expected %0d", s_axi_bresp, want_bresp));
+        if (s_axi_arready != want_arready)
+          fail($sformatf("AXI monitor: arready %0d, expected %0d", s_axi_arready, want_arready));
+        if (s_axi_rvalid != want_rvalid)
+          fail($sformatf("AXI monitor: rvalid %0d, expected %0d", s_axi_rvalid, want_rvalid));
+        else if (s_axi_rvalid && (s_axi_rresp != want_rresp || (s_axi_rdata & rdata_mask) != (want_rdata & rdata_mask)))
+          fail($sformatf("AXI monitor: rresp %0d rdata %h, expected %0d and %h (mask %h)", s_axi_rresp, s_axi_rdata, want_rresp, want_rdata, rdata_mask));
+      end
+
+      // a CONTROL write taken now reaches the core in the second clk cycle from here
+      if (s_axi_awready && s_axi_awvalid && s_axi_wvalid && s_axi_awaddr == ADDR_CONTROL && s_axi_wstrb[0] && rst_n) begin
+        command_pending = 1'b1;
+        command_run = s_axi_wdata[0];
+        command_cycle = cycle;
+      end
+
+      {aw_valid_q, w_valid_q, awready_q, bvalid_q, bready_q} = {s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_bvalid, s_axi_bready};
+      {ar_valid_q, arready_q, rvalid_q, rready_q} = {s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready};
+      {awaddr_q, wdata_q, wstrb_q, bresp_q} = {s_axi_awaddr, s_axi_wdata, s_axi_wstrb, s_axi_bresp};
+      {araddr_q, rdata_q, rresp_q} = {s_axi_araddr, s_axi_rdata, s_axi_rresp};
     end
   end
 
@@ -1546,7 +1736,7 @@ module zunyite_imd_tb;
     if (random_state == 32'h0)
       random_state = 32'h1;
     if (test_name == "axi")
-      case_name = "slices";
+      case_name = "dependent";
     else if (test_name == "context_write")
       case_name = "b_then_a";
     else if (test_name == "core_reset" || test_name == "axi_reset")

@@ -1,0 +1,57 @@
+Integration notes
+=================
+
+``zunyite_imd`` is a flat hardened block with nine SRAM macros inside. You
+place it with its pixel input on the west edge facing the ingest block, its
+two output streams on the east edge, and its configuration, clock, reset and
+scan pins on the north edge. The ports and registers are in
+:doc:`interface`.
+
+Clocks
+------
+
+Drive ``clk`` from the chip PLL at 133 MHz or less (7.5 ns is timed). Drive
+``axi_clk`` from a divide-by-two of the same clock whose rising edges are
+aligned with ``clk``'s. The block times the two clocks as synchronous and has
+no synchronizer between them, so the divider must not add more than the skew
+that your top-level timing allows between the two trees at the block pins.
+
+In test mode the chip must bypass its divider, so that both clocks reach the
+block at the scan shift rate of 25 MHz (40 ns). The block's shift constraints
+assume exactly that. A divided ``axi_clk`` in test mode would shift chain 7 at
+12.5 MHz while the constraints say 25 MHz.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` may be asserted at any time, asynchronously. Each
+is released inside the block through a two-stage synchronizer on its own
+clock. Hold ``test_mode`` at 0 in functional operation, since 1 bypasses the
+synchronizers. What a reset of one domain alone does is in :doc:`interface`.
+After ``rst_n`` write ``CONTROL.run`` and start every context with a
+``first`` descriptor.
+
+Streams
+-------
+
+The east sinks must take a beat in every cycle in which ``valid`` is 1: the
+block has no backpressure on its outputs. The coefficient stream's timing is
+budgeted at 3.0 ns outside the block and the reconstructed stream's at 3.8 ns,
+for a frame-store writer across the die. The pixel input is budgeted at
+3.0 ns in and ``pix_in_ready`` at 3.0 ns out, for an abutting ingest block.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. TopMetal2 is free for the
+chip's grid, which joins the block from above. The block's own static IR drop
+budget is part of the 2.5% per rail of the product; the chip's grid takes the
+rest, since the two drops add.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the GDS, LEF, Liberty for the slow, typical and fast
+corners, the final netlist, SPEF for each corner and the constraints of both
+modes into ``build/zunyite_imd/handoff/``. The bank map and the macro
+placement are in :doc:`specification`.
