@@ -245,8 +245,11 @@ Otherwise ``rem_intra4x4_pred_mode`` is the mode itself below the most probable
 mode and the mode minus one above it.
 
 With nine lanes each lane computes one mode in one pass. With five lanes modes
-0-4 go through the lanes first and modes 5-8 four cycles later, and the
-selection is made over both passes.
+0-4 go through the lanes first and modes 5-8 one cycle later. Each lane then
+registers its full cost before the comparisons, which take a cycle of their
+own, and the selection is made over both passes. The selection is ready in
+cycle 5 and held until the residual is formed, so every later step keeps the
+timing of the table above.
 
 Transform and quantization
 --------------------------

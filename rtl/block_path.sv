@@ -55,10 +55,15 @@ module block_path #(
     output logic [31:0]  edge_right
 );
 
-    // With fewer than nine lanes the second pass delays everything from the selection on
-    localparam int LATE = MODE_LANES < 9 ? 4 : 0;
+    // With fewer than nine lanes everything after the selection runs four cycles later, as the
+    // port timing of 12-cycle slots requires. The selection itself is ready in cycle 5 and held.
+    localparam bit TWO_PASS = MODE_LANES < 9;
+    localparam int LATE = TWO_PASS ? 4 : 0;
     localparam int SLOT = 8 + LATE;
     localparam int LAST_STAGE = 15 + LATE;
+
+    // Lane costs are registered with two passes, so the first pass's costs come a cycle later
+    localparam int COST_STAGE = TWO_PASS ? 3 : 2;
 
     // Lambda from QP 12 on
     localparam int LAMBDA [40] = '{
@@ -203,26 +208,29 @@ module block_path #(
         .top_ok           (top_ok),
         .left_ok          (left_ok),
         .topright_ok      (topright_ok),
-        .second_pass      (LATE != 0 && stage[5]),
+        .second_pass      (TWO_PASS && stage[2]),
         .chosen           (chosen),
         .lane_prediction  (lane_prediction),
         .chosen_prediction(chosen_prediction)
     );
 
-    // Cost lanes, modes k and k + MODE_LANES
+    // Cost lanes, modes k and k + MODE_LANES. The second pass loads a cycle after the first.
+    // With two passes every lane loads once more, which moves the last cost into its register.
     for (genvar k = 0; k < MODE_LANES; k++) begin : g_lane
         logic       lane_load;
         logic [3:0] lane_mode;
 
         if (k + MODE_LANES < 9) begin : g_two_pass
-            assign lane_load = stage[1] || stage[5];
-            assign lane_mode = stage[6] ? 4'(k + MODE_LANES) : 4'(k);
+            assign lane_mode = stage[2] ? 4'(k + MODE_LANES) : 4'(k);
         end else begin : g_one_pass
-            assign lane_load = stage[1];
             assign lane_mode = 4'(k);
         end
 
-        cost_lane u_lane (
+        assign lane_load = TWO_PASS ? |stage[3:1] : stage[1];
+
+        cost_lane #(
+            .REGISTER_COST(TWO_PASS)
+        ) u_lane (
             .clk       (clk),
             .scan_en   (scan_en),
             .load      (lane_load),
@@ -259,8 +267,8 @@ module block_path #(
         .left_ok         (left_ok),
         .diagonal_ok     (diagonal_ok),
         .lane_cost       (lane_cost),
-        .first_pass_done (stage[2]),
-        .second_pass_done(stage[6]),
+        .first_pass_done (stage[COST_STAGE]),
+        .second_pass_done(stage[COST_STAGE+1]),
         .most_probable   (most_probable),
         .chosen          (chosen),
         .chosen_mode     (chosen_mode),

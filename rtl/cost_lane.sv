@@ -1,6 +1,8 @@
 // Mode cost lane
 
-module cost_lane (
+module cost_lane #(
+    parameter bit REGISTER_COST = 1'b0
+) (
     input  logic         clk,
     input  logic         scan_en,
     input  logic         load,
@@ -11,10 +13,12 @@ module cost_lane (
     output logic [12:0]  cost
 );
 
-    logic       lane_clk;
-    logic [8:0] pair_next [8];
-    logic [8:0] pair_sum [8];
-    logic [8:0] penalty;
+    logic        lane_clk;
+    logic [8:0]  pair_next [8];
+    logic [8:0]  pair_sum [8];
+    logic        pair_is_mpm;
+    logic [8:0]  penalty;
+    logic [12:0] total;
 
     // Add absolute differences in pairs. |s - p| is the difference with its bits
     // inverted when negative, plus the sign bit.
@@ -37,18 +41,30 @@ module cost_lane (
         .gated_clk  (lane_clk)
     );
 
+    // Sample the mode-bit choice with the pairs to keep the most probable mode compare
+    // out of the sum
     always_ff @(posedge lane_clk) begin
         pair_sum <= pair_next;
+        pair_is_mpm <= is_mpm;
     end
 
     // Add the pairs and the mode-bit cost
-    assign penalty = is_mpm ? {2'b00, lambda} : {lambda, 2'b00};
+    assign penalty = pair_is_mpm ? {2'b00, lambda} : {lambda, 2'b00};
 
     always_comb begin
-        cost = 13'(penalty);
+        total = 13'(penalty);
         for (int i = 0; i < 8; i++) begin
-            cost = cost + 13'(pair_sum[i]);
+            total = total + 13'(pair_sum[i]);
         end
+    end
+
+    // Register the cost on the next load, so that the comparisons get a cycle of their own
+    if (REGISTER_COST) begin : g_registered
+        always_ff @(posedge lane_clk) begin
+            cost <= total;
+        end
+    end else begin : g_direct
+        assign cost = total;
     end
 
 endmodule
