@@ -1,0 +1,3 @@
+# Netlist of a database
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
