@@ -32,3 +32,29 @@ sdc = "flow/constraints/zunyite_imd.func.sdc"
 [[mode]]
 name = "shift"
 sdc = "flow/constraints/zunyite_imd.shift.sdc"
+
+# Scan ports in functional mode: the last flop of each chain still drives
+# scan_out, so both keep the coefficient stream's budget on their chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every port while shifting at 40 ns: a quarter of the period for the tester,
+# the chip's pads and its routes on each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -48,11 +48,13 @@ proc neighbor_geometry {read_area} {
 }
 
 # The cells from the banks' read data to the first registers: one pair's 2:1 select, then the
-# cells that mix pairs (the 3:1 select) and the read registers
+# cells that mix pairs (the 3:1 select) and the read registers. Buffers are passed through and
+# listed apart, since repair places them along the wires.
 proc neighbor_read_cone {} {
     set banks [find_banks]
     array set reach {}
     array set reached {}
+    array set buffers {}
     foreach bank $banks index {0 1 2 3 4 5} {
         set pair [expr {$index / 2}]
         set nets {}
@@ -69,10 +71,15 @@ proc neighbor_read_cone {} {
                     set inst [$iterm getInst]
                     if {[[$inst getMaster] isBlock]} continue
                     set name [$inst getName]
+                    set master [[$inst getMaster] getName]
                     if {[info exists reach($name)] && $pair in $reach($name)} continue
-                    set reached($name) $inst
                     lappend reach($name) $pair
-                    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+                    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                        set buffers($name) $inst
+                    } else {
+                        set reached($name) $inst
+                    }
+                    if {[regexp {^sg13g2_s?df} $master]} continue
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                     }
@@ -83,6 +90,7 @@ proc neighbor_read_cone {} {
     }
 
     set cone [dict create selects [dict create 0 {} 1 {} 2 {}] reads {} read_area 0.0]
+    dict set cone buffers [lmap name [lsort [array names buffers]] { set buffers($name) }]
     foreach name [lsort [array names reached]] {
         set inst $reached($name)
         set master [$inst getMaster]
@@ -95,4 +103,50 @@ proc neighbor_read_cone {} {
         }
     }
     return $cone
+}
+
+# Fence the read cone: the read registers and 3:1 select in the read box, each channel's cells
+# in the channel. Cells that repair drops onto the banks or their halos join no fence, so that
+# legalization moves them out of the column.
+proc fence_neighbor_column {geometry cone} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes [dict get $geometry strip]
+    dict set boxes read [dict get $geometry read]
+    dict for {name box} $boxes {
+        if {[$block findRegion neighbor_$name] ne "NULL"} continue
+        set region [odb::dbRegion_create $block neighbor_$name]
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+        $region setRegionType INCLUSIVE
+        odb::dbGroup_create $region neighbor_$name
+    }
+
+    foreach inst [dict get $cone reads] { [$block findGroup neighbor_read] addInst $inst }
+    puts "place: [llength [dict get $cone reads]] cells join the read box's fence"
+}
+
+# Legalize, with every cell that lies in a channel joining that channel's fence first
+proc legalize_placement {} {
+    global max_displacement
+    set block [ord::get_db_block]
+    set strips {}
+    foreach region [$block getRegions] {
+        if {![string match neighbor_* [$region getName]] || [$region getName] eq "neighbor_read"} continue
+        lappend strips [list [lindex [$region getBoundaries] 0] [$block findGroup [$region getName]]]
+    }
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        foreach strip $strips {
+            lassign $strip box group
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr added
+                break
+            }
+        }
+    }
+    puts "legalize: $added cells join their channel's fence"
+    detailed_placement -max_displacement $max_displacement
 }

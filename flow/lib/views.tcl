@@ -13,6 +13,7 @@ proc read_timing_views {} {
 }
 
 # Set wire parasitics for estimates before extraction
+# The values are the OpenROAD flow's correlation for this kit.
 proc set_wire_estimates {} {
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
     set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
@@ -28,14 +29,26 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
-# Open a stage's starting database with views, estimates and the functional constraints
+# Extract the routed wires with the kit's pattern rules
+proc extract_wires {} {
+    global rcx_rules
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $rcx_rules
+}
+
+# Open a stage's starting database with views, estimates, the functional constraints and the
+# flow's scan constraints
 proc open_stage {odb} {
-    global threads func_sdc
+    global threads func_sdc scan_sdc
     set_thread_count $threads
     read_db $odb
     read_timing_views
     set_wire_estimates
     read_constraints $func_sdc
+    read_constraints $scan_sdc
 }
 
 # Read an SDC and stop on any object that it names but that does not exist

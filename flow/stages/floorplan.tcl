@@ -50,8 +50,17 @@ foreach inst [find_flops] {
 }
 puts "scan: swapped $swapped flops for scan flops"
 
+# Give every tie load its own tie cell, so that the outline counts them
+# They stay unplaced until global placement.
+foreach tie [list $tie_hi $tie_lo] {
+    lassign $tie cell port
+    repair_tie_fanout -max_fanout $tie_fanout [get_lib_pins */$cell/$port]
+    foreach inst [find_insts $cell *] { $inst setPlacementStatus NONE }
+}
+
 # Check the constraints on the scan netlist
 read_constraints $func_sdc
+read_constraints $scan_sdc
 check_constraints
 
 # Floorplan, pins and power grid

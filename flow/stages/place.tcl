@@ -13,62 +13,115 @@ check_constraints
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 
-# Give every tie load its own tie cell
-foreach tie [list $tie_hi $tie_lo] {
-    lassign $tie cell port
-    repair_tie_fanout -max_fanout $tie_fanout [get_lib_pins */$cell/$port]
-}
-
-# Anchor the neighbor read cone before global placement
-# Each pair's 2:1 select is held in its channel under its bank pins, and the 3:1 select and read
-# registers in the read box, while the rest is placed around them behind temporary blockages.
-set cone [neighbor_read_cone]
-set geometry [neighbor_geometry [dict get $cone read_area]]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set keepouts {}
-dict for {pair cells} [dict get $cone selects] {
-    lassign [dict get $geometry strip $pair] x0 y0 x1 y1
-    foreach inst $cells {
-        set x [expr {$x1 - 10.0}]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach driver [[$iterm getNet] getITerms] {
-                if {[[[$driver getInst] getMaster] isBlock]} { set x [micron [[$driver getBBox] xMin]] }
-            }
+# Pack cells into the legal sites of the rows inside a box, in the order of their target x
+proc pack_cells {box targets} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set rows {}
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMin] >= $y0 && [$bounds yMax] <= $y1 && [$bounds xMax] > $x0 && [$bounds xMin] < $x1} {
+            lappend rows [list $row [expr {max($x0, [$bounds xMin])}] [expr {min($x1, [$bounds xMax])}]]
         }
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]
-        $inst setPlacementStatus FIRM
     }
-    lappend keepouts [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
+    if {![llength $rows]} { error "place: no row inside $box" }
+    set site [[[lindex $rows 0 0] getSite] getWidth]
+    set index 0
+    set free {}
+    foreach entry $rows { lappend free [lindex $entry 2] }
+    foreach entry [lsort -real -decreasing -index 1 $targets] {
+        lassign $entry inst target
+        set width [[$inst getMaster] getWidth]
+        set placed 0
+        for {set tries 0} {$tries < [llength $rows] && !$placed} {incr tries} {
+            lassign [lindex $rows $index] row row_x0 row_x1
+            set origin [lindex [$row getOrigin] 0]
+            set x [expr {min([lindex $free $index] - $width, round($target * $dbu))}]
+            if {$x < $row_x0} { set x [expr {[lindex $free $index] - $width}] }
+            set x [expr {$origin + int(floor(($x - $origin) / double($site))) * $site}]
+            if {$x >= $row_x0} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [lindex [$row getOrigin] 1]
+                lset free $index $x
+                set placed 1
+            }
+            set index [expr {($index + 1) % [llength $rows]}]
+        }
+        if {!$placed} { error "place: [$inst getName] does not fit in $box" }
+    }
 }
-lassign [dict get $geometry read] x0 y0 x1 y1
-foreach inst [dict get $cone reads] {
-    $inst setLocation [expr {round(($x0 + $x1) / 2 * $dbu)}] [expr {round(($y0 + $y1) / 2 * $dbu)}]
-    $inst setPlacementStatus FIRM
-}
-lappend keepouts [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
 
 # Place globally
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+write_db $build_dir/place_global.odb
 
-# Fence the read cone in its channels and read box for legalization and repair
-foreach blockage $keepouts { odb::dbBlockage_destroy $blockage }
-proc fence {name box cells} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set region [odb::dbRegion_create [ord::get_db_block] $name]
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-    $region setRegionType EXCLUSIVE
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-        $group addInst $inst
-    }
-    puts "place: $name fences [llength $cells] cells in $box"
-}
+# Pack each pair's 2:1 select into its channel under the bank pins that feed it
+# Every cell of a bit's select takes the x of the bank pins in its fan-in, so the bit turns east
+# only once. Detailed placement then legalizes around the packed cells, and the halo and mouth
+# blockages keep them between the banks.
+set cone [neighbor_read_cone]
+set geometry [neighbor_geometry [dict get $cone read_area]]
 dict for {pair cells} [dict get $cone selects] {
-    fence select_pair$pair [dict get $geometry strip $pair] $cells
+    lassign [dict get $geometry strip $pair] x0 y0 x1 y1
+    set target [dict create]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        foreach inst $cells {
+            if {[dict exists $target $inst]} continue
+            set found {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    if {[[[$driver getInst] getMaster] isBlock]} {
+                        lappend found [micron [[$driver getBBox] xMin]]
+                    } elseif {[dict exists $target [$driver getInst]]} {
+                        lappend found [dict get $target [$driver getInst]]
+                    }
+                }
+            }
+            if {[llength $found]} { dict set target $inst [expr {[tcl::mathop::+ {*}$found] / [llength $found]}] }
+        }
+    }
+    pack_cells [dict get $geometry strip $pair] \
+        [lmap inst $cells { list $inst [expr {[dict exists $target $inst] ? [dict get $target $inst] : $x1 - 20.0}] }]
+    puts "place: [llength $cells] cells of pair $pair's 2:1 select in [dict get $geometry strip $pair]"
 }
-fence read_select [dict get $geometry read] [dict get $cone reads]
+
+# Remove the buffers that timing-driven placement left on the cone's old wires
+set stale [lmap inst [dict get $cone buffers] { $inst getName }]
+if {[llength $stale]} { remove_buffers {*}$stale }
+puts "place: removed [llength $stale] buffers from the read cone"
+
+# Drive each select output that leaves its channel from a strong buffer beside it
+set read_cells [dict get $cone reads]
+set index 0
+dict for {pair cells} [dict get $cone selects] {
+    foreach inst $cells {
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set net [$output getNet]
+            set leaves 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] in $read_cells} { set leaves 1 }
+            }
+            if {!$leaves} continue
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $channel_driver -net [get_nets [$net getName]] \
+                -location [list [micron $x] [micron $y]] \
+                -buffer_name neighbor_drive_$index -net_name neighbor_drive_net_$index
+            incr index
+        }
+    }
+}
+puts "place: $index channel outputs get a $channel_driver"
+
+# Pack the read registers and then the 3:1 select tightly into the read box
+set reads [lsort -command {apply {{a b} { expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]} }}} \
+    [dict get $cone reads]]
+pack_cells [dict get $geometry read] [lmap inst $reads { list $inst [lindex [dict get $geometry read] 2] }]
+puts "place: [llength [dict get $cone reads]] read-register and 3:1 select cells in [dict get $geometry read]"
+fence_neighbor_column $geometry $cone
 
 # Sort the flops into chains by clock
 set chains [dict create]
@@ -156,13 +209,13 @@ close $stream
 # Repair wires and legalize
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize_placement
 check_placement -verbose
 
 # Repair setup on the placed netlist
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_passes 5
-detailed_placement
+legalize_placement
 check_placement -verbose
 check_constraints
 
@@ -174,7 +227,9 @@ tee -file $report_dir/place_timing.rpt -append [list report_tns -digits 3]
 tee -file $report_dir/place_timing.rpt -append [list report_wns -digits 3]
 tee -file $report_dir/place_timing.rpt -append [list report_worst_slack -max -digits 3]
 tee -file $report_dir/place_timing.rpt -append [list report_checks -path_delay max -corner slow \
-    -group_path_count 5 -fields {slew cap fanout} -digits 3]
+    -fields {slew cap fanout} -digits 3]
+tee -file $report_dir/place_timing.rpt -append [list report_checks -path_delay max -corner slow \
+    -group_path_count 20 -format end -digits 3]
 tee -file $report_dir/place_timing.rpt -append [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
 
 # Report every bank-to-read-register path

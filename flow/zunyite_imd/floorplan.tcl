@@ -22,7 +22,7 @@ set core_area [expr {($cell_area * $tree_and_repair + $macro_area) / $utilizatio
 set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
 set core_width [snap [expr {$aspect_ratio * $core_height}] $site_width]
 
-# Stack the neighbor column: three bank pairs face to face, the context memory on top
+# Size the neighbor column: three bank pairs face to face, the context memory on top
 set banks [find_banks]
 set context_memory [find_inst $context_master u_nbr_store.u_ctx_mem.u_macro]
 set mode_memory [find_inst $mode_master u_nbr_store.u_mode_mem.u_macro]

@@ -5,7 +5,7 @@ set design zunyite_imd
 set mode_lanes 5
 set threads 8
 set build_dir build/zunyite_imd
-set report_dir $build_dir/reports
+set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
 
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -28,6 +28,7 @@ set sram_masters [list $bank_master $mode_master $context_master $inbuf_master]
 # Constraints
 set func_sdc flow/constraints/zunyite_imd.func.sdc
 set shift_sdc flow/constraints/zunyite_imd.shift.sdc
+set scan_sdc flow/constraints/zunyite_imd.scan.sdc
 
 # Synthesis
 set clock_period_ps 7500
@@ -37,6 +38,7 @@ set abc_load_ff 6.0
 set synth_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set tie_hi {sg13g2_tiehi L_HI}
 set tie_lo {sg13g2_tielo L_LO}
+set tie_fanout 8
 
 # Scan
 set scan_flops {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
@@ -45,6 +47,7 @@ set scan_axi_chain 7
 
 # Floorplan
 set utilization 0.53
+set utilization_tolerance 0.02
 set tree_and_repair 1.15
 set aspect_ratio 2.0
 set site CoreSite
@@ -75,7 +78,8 @@ set sram_strap_pitch 15.0
 set place_density 0.60
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set scan_band 40.0
-set tie_fanout 8
+set channel_driver sg13g2_buf_8
+set max_displacement {1500 300}
 
 # Clock tree
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -89,7 +93,9 @@ set setup_margin 0.0
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal3 Metal5}
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
 
 # Finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set supply_volts 1.2

@@ -1,0 +1,3 @@
+# Disconnect the ground pin of the first flop
+set flop [lindex [find_flops] 0]
+[$flop findITerm VSS] disconnect

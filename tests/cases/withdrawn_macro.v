@@ -1,0 +1,14 @@
+// Neighbor bank netlist that still uses the withdrawn 512x64 macro
+module withdrawn_bank (
+    input  wire        clk,
+    input  wire [8:0]  address,
+    output wire [63:0] read_data
+);
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_ADDR(address),
+        .A_DOUT(read_data)
+    );
+
+endmodule
