@@ -19,7 +19,7 @@ that covers the fault and its state in this repository.
      - Serious
      - Pairs sent back to back: pair 1 fills the free half in cycles 130-259 but cannot start before 389, so its last beat leaves about 522 cycles after its first pixel (limit 410).
      - The ingest opens the window for the next pair in cycle ``S + 122`` (``S + 250`` with 12-cycle slots), and a pair starts five cycles after its last beat.
-     - Bench run ``workload`` checks every pair's latency against 410 and measures cycles per macroblock in the same run, on RTL. On the final netlist: not run yet.
+     - Bench run ``workload`` checks every pair's latency and measures cycles per macroblock in the same run: 526 and 192 at five lanes (limits 538 and 192), on RTL. On the final netlist: not run yet.
    * - DR-2
      - Serious
      - Two consecutive macroblocks of one context run as two singles: B's last block leaves about 652 cycles after A's first pixel.
@@ -34,7 +34,7 @@ that covers the fault and its state in this repository.
      - Serious
      - The worst neighbor bit travels about 1.45 mm to read registers drawn at bank 0's height and leaves about zero slack after the 5.24 ns access.
      - The 3:1 select, read registers and ``pred_gen`` sit level with channel 1, so the worst path is about 1.1 mm. The budget is derived from Liberty figures in :doc:`specification`. Earlier bank clocks are the reserve.
-     - Placed timing at the slow corner with scan, OCV and uncertainty lists every bank-to-read-register path (runs/).
+     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst). Not yet repeated with the clock tree and extracted parasitics.
    * - DR-5
      - Serious
      - A context's macroblock is B of one pair and its successor A of the next. One context word held the corner and block 15's mode, written after cycle 254, while the successor needs it in cycle 256.
@@ -49,7 +49,7 @@ that covers the fault and its state in this repository.
      - Serious
      - Eight lanes come nearest 32,000 instances but drop the third 1080p30 stream and cost more than five lanes for the same 12-cycle slot.
      - ``MODE_LANES`` is nine or five, chosen by the cell count after the first synthesis. The bench limits follow the slot.
-     - Synthesis counts at nine and five lanes in runs/.
+     - 53,931 cells at nine lanes and 45,734 at five, so five lanes are used (runs/r01_first_synthesis.rst). The nine-lane goals of the sign-off limits stand as pending items.
    * - DR-8
      - Minor
      - ``coef_out_mode`` carried the mode only, so the coder could not code prev_intra4x4_pred_mode_flag for block 5.
@@ -64,7 +64,7 @@ that covers the fault and its state in this repository.
      - Minor
      - The bank column with the context memory is about 1,080-1,140 um high, and the context memory's pins faced the north edge.
      - Height restated. The context memory is R0 above bank 0 with its own channel.
-     - Floorplan check in CI.
+     - ``flow/check_floorplan.tcl`` holds the placed design to the floorplan in CI, macro orientation and the context memory's place included.
    * - DR-11
      - Minor
      - A single-cycle core event can fall between ``axi_clk`` edges, and a write strobe of one ``axi_clk`` cycle lasts two ``clk`` cycles.
@@ -74,4 +74,4 @@ that covers the fault and its state in this repository.
      - Minor
      - With the divider outside the block, ``axi_clk`` would shift at 12.5 MHz while the constraints say 25 MHz.
      - The integration notes require the chip to bypass its divider in test mode.
-     - Scan shift simulation with both clocks at 40 ns: not written yet.
+     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns on the placed database and passes. Not yet run on the final netlist.

@@ -51,7 +51,8 @@ rest, since the two drops add.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty for the slow, typical and fast
+The hand-off views are the GDS, LEF, Liberty for the slow, typical and fast
 corners, the final netlist, SPEF for each corner and the constraints of both
-modes into ``build/zunyite_imd/handoff/``. The bank map and the macro
-placement are in :doc:`specification`.
+modes. They are written by the finish stage of the flow, which has not run to
+completion yet, so no view is released. The bank map and the macro placement
+are in :doc:`specification`.

@@ -540,6 +540,12 @@ first synthesis as the one whose cell count lies nearer to 32,000 instances,
 and the testbench limits follow the slot (128, 410 and 16 cycles with nine
 lanes, 192, 538 and 24 with five).
 
+The first synthesis gave 53,931 cells at nine lanes and 45,734 at five,
+without buffers and ties (``runs/r01_first_synthesis.rst``). The block
+therefore uses five lanes: 192 cycles per macroblock, which carries sixteen
+D1 streams or two 1080p30 streams. The RTL keeps nine lanes as a parameter
+value that simulates correctly but is not closed.
+
 Floorplan
 ---------
 

@@ -11,26 +11,32 @@ release that withdraws the 512x64 macro.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed at full size. Clock tree,
-routing and the sign-off run have not been done yet. Open items are listed in
-`signoff/pending` and below.
+**Status: not signed off.** The full design is placed (R02). Clock tree,
+routing, extraction and the whole sign-off run have not been done yet, and the
+RTL is not frozen. Open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns at slow, 1.08 V, 125 C, with 5% OCV and 250 ps uncertainty | TBD | TBD |
-| Throughput | 128 cycles per macroblock with nine lanes, 192 with five | 192 (five lanes) | signoff bench, `+test=workload` |
-| Pair latency | 410 cycles with nine lanes, 538 with five | 526 | signoff bench, `+test=workload` |
-| Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18 | signoff bench, `+test=workload` |
-| Size | about 32,000 instances planned | 45,734 cells without buffers and ties (five lanes) | runs/r01_first_synthesis.rst |
-| Utilization | 53% | TBD | TBD |
+| Core clock | 7.5 ns at slow, 1.08 V, 125 C, with 5% OCV and 250 ps uncertainty | -0.151 ns WNS, -0.639 ns TNS after placement, ideal clocks | R02, `runs/r02_first_placement.rst` |
+| Neighbor read, bank to read register | met at slow corner | +0.138 ns worst of 384 paths, ideal clocks | R02 |
+| Throughput | 128 cycles per macroblock with nine lanes, 192 with five | 192 (five lanes) | sign-off bench, `+test=workload` |
+| Pair latency | 410 cycles with nine lanes, 538 with five | 526 | sign-off bench, `+test=workload` |
+| Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18 | sign-off bench, `+test=workload` |
+| Size | about 32,000 instances planned | 45,734 cells without buffers and ties (five lanes) | R01, `runs/r01_first_synthesis.rst` |
+| Utilization | 53% at RTL freeze | 51.3% after placement (outline derived from synthesis, not frozen) | R02 |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
+| Setup and hold at slow and fast, both modes, extracted | no violation | not run | |
 | Static IR drop | 2.5% per rail | not run | |
-| Setup and hold at slow and fast, both modes | no violation | not run | |
 | DRC and LVS | clean | not run | |
 
-Figures that rest on the SRAM Liberty views are estimates until the routed
-block is extracted.
+The three cycle goals of the locked limits are the nine-lane figures. The
+first synthesis chose five lanes (design review DR-7), so they stand in
+`signoff/pending` with the five-lane figures that are met. Timing figures
+rest on the kit's SRAM Liberty views and placement parasitics, so they are
+estimates until the routed block is extracted.
 
 ## Layout of the repository
 
@@ -55,11 +61,22 @@ and `signoff`, the sign-off command, which judges every result. Only a
 ## Use
 
 ```
-make test        # what CI runs
-make place       # synthesis, floorplan, power grid, placement
-make signoff     # every stage to GDS, then the whole sign-off
+make test        # what CI runs: model, sign-off function checks, flow through placement, early sign-off
+make place       # synthesis, floorplan, power grid, scan chains, placement
+make scan-shift  # shift all eight chains of the placed database
+make flow-tests  # the flow's own checks, each on its bad inputs
+make signoff     # every stage to GDS, then the whole sign-off and the project's own checks
 ```
 
 Build products go to `build/`. Make a link from `build` to a folder on a
 large disk before the first run if you like. Each stage saves a database and
 is redone only when the content of its inputs changes.
+
+## Open items
+
+- Clock trees for `clk` and `axi_clk`: a trial tree left 2.7 ns of skew between gated branches and free flops.
+- Routing, antenna repair, fill, GDS and the ECO stage have scripts but have not run to completion.
+- The whole sign-off (`make signoff`) has not run; no timing is extracted, no hold is checked at the fast corner.
+- The worst placed path runs from `pix_in_data` through the pairing decision into `u_ingest.ready_q` (-0.151 ns).
+- The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
+- RTL freeze is not declared; the outline is derived from each synthesis until then.
