@@ -264,3 +264,30 @@ models. The last line is ``fourstate: 1 passed, 0 failed`` when the check
 passes. To see the check fail, remove the reset of ``run_q`` in ``axi_regs``
 from a copy of the RTL in ``build/`` and pass the copy with ``--rtl``.
 ``pix_in_ready`` is then unknown from the release of ``rst_n`` on.
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage check over the twelve bench runs reaches 100% of the RTL
+lines and 100% of its branches. Of the mutants the sign-off check draws with
+its default seed, the benches catch 28 of 30 over all modules and 18 of 20 in
+control logic (bars 26 and 14). The four survivors cannot be seen at the
+ports, and no better test was found for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - Clock of the identity clock gate of macroblock B inverted (``nbr_store``)
+     - The gated registers capture a value that is stable for the whole cycle, so capturing half a cycle early gives the same result
+   * - Write clock of the input buffer inverted
+     - Writes land half a cycle early, and the ingest never writes a word that the running pair reads
+   * - ``bank_data_valid_q`` in ``nbr_store`` not reset
+     - Its first clock edge in reset clears it. Only a reset shorter than one cycle in test mode could leave one stale load, and every pair reloads those registers before reading them
+   * - First input of the AXI reset synchronizer's bypass stuck at 1 in the configuration copy's synchronizer
+     - In test mode the same reset holds the ``CONTEXT`` registers at 0, and they cannot be written before the copy counts as usable again
+
+These are weaknesses of the bench in the sense that a fault of that kind would
+go unnoticed, but each one also leaves the block's function unchanged.

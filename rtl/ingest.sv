@@ -118,7 +118,11 @@ module ingest (
   logic       desc_first;
   logic       cand_usable;
   logic [7:0] cand_width;
+  logic [7:0] cand_last;
   logic       cand_ok;
+  logic [7:0] a_right;
+  logic [7:0] a_left;
+  logic       a_has_left;
   logic [3:0] late_context;
   logic [7:0] late_mb_x;
   logic       late_ok;
@@ -167,11 +171,14 @@ module ingest (
   assign cand_usable = desc_first ? (cfg_usable[a_context_q] && cfg_ok) : copy_usable_q[a_context_q];
   assign cand_width = desc_first ? cfg_width[a_context_q] : copy_width_q[a_context_q];
 
+  // Subtract ahead of the port's select, so the port only meets comparators
+  assign cand_last = desc_first ? (cfg_width[a_context_q] - 8'd1) : (copy_width_q[a_context_q] - 8'd1);
+
   assign cand_ok = cand_usable
                    && (desc_mb_x < cand_width)
                    && (desc_qp <= 6'd51)
                    && !((desc_left || desc_topleft) && (desc_mb_x == 8'd0))
-                   && !(desc_topright && (({1'b0, desc_mb_x} + 9'd1) == {1'b0, cand_width}));
+                   && !(desc_topright && (desc_mb_x == cand_last));
 
   // Check every descriptor again in the next cycle, when its copy is loaded
   assign late_context = beat_q[3:0];
@@ -184,10 +191,15 @@ module ingest (
                    && !(beat_q[28] && (({1'b0, late_mb_x} + 9'd1) == {1'b0, copy_width_q[late_context]}));
 
   // Find a neighbor inside A
+  // Guard the wrapped sums at columns 0 and 255
+  assign a_right = a_mb_x_q + 8'd1;
+  assign a_left = a_mb_x_q - 8'd1;
+  assign a_has_left = a_mb_x_q != 8'd0;
+
   assign dependent = (desc_context == a_context_q)
-                     && (((desc_left || desc_topleft) && ({1'b0, desc_mb_x} == ({1'b0, a_mb_x_q} + 9'd1)))
+                     && (((desc_left || desc_topleft) && (desc_mb_x == a_right) && (a_mb_x_q != 8'd255))
                          || (desc_top && (desc_mb_x == a_mb_x_q))
-                         || (desc_topright && (({1'b0, desc_mb_x} + 9'd1) == {1'b0, a_mb_x_q})));
+                         || (desc_topright && a_has_left && (desc_mb_x == a_left)));
 
   // Find the beat that ends the pair
   assign mb_end = take_pixel && (count_q == 6'd63) && pix_in_last;

@@ -1,6 +1,10 @@
 include = "signoff/zunyite_imd.limits.toml"
 design = "design.json"
 
+# axi_clk is clk divided by two outside the block with rising edges aligned,
+# and the two are timed together as synchronous clocks
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/zunyite_imd/synth.v"
 odb = "build/zunyite_imd/final.odb"
@@ -58,3 +62,20 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-stage reset_sync on the clock they reset"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]"]
+reason = "no register has a field at write data bits 15:10 or 30:24"
