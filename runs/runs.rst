@@ -59,3 +59,13 @@ scripts as committed with this table.
      - not run
      - 791,291 after repair
      - r02_first_placement.rst
+   * - R03
+     - 3bbce7c
+     - placement
+     - -0.203
+     - -1.342
+     - not run
+     - not run
+     - not run
+     - 798,207 after repair
+     - r03_pixel_port_decision.rst

@@ -11,7 +11,7 @@ release that withdraws the 512x64 macro.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The full design is placed (R02). Clock tree,
+**Status: not signed off.** The full design is placed (R03). Clock tree,
 routing, extraction and the whole sign-off run have not been done yet, and the
 RTL is not frozen. Open items are listed in `signoff/pending` and below.
 
@@ -19,13 +19,13 @@ RTL is not frozen. Open items are listed in `signoff/pending` and below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns at slow, 1.08 V, 125 C, with 5% OCV and 250 ps uncertainty | -0.151 ns WNS, -0.639 ns TNS after placement, ideal clocks | R02, `runs/r02_first_placement.rst` |
-| Neighbor read, bank to read register | met at slow corner | +0.138 ns worst of 384 paths, ideal clocks | R02 |
+| Core clock | 7.5 ns at slow, 1.08 V, 125 C, with 5% OCV and 250 ps uncertainty | -0.203 ns WNS, -1.342 ns TNS after placement, ideal clocks | R03, `runs/r03_pixel_port_decision.rst` |
+| Neighbor read, bank to read register | met at slow corner | +0.134 ns worst of 384 paths, ideal clocks | R03 |
 | Throughput | 128 cycles per macroblock with nine lanes, 192 with five | 192 (five lanes) | sign-off bench, `+test=workload` |
 | Pair latency | 410 cycles with nine lanes, 538 with five | 526 | sign-off bench, `+test=workload` |
 | Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18 | sign-off bench, `+test=workload` |
 | Size | about 32,000 instances planned | 45,734 cells without buffers and ties (five lanes) | R01, `runs/r01_first_synthesis.rst` |
-| Utilization | 53% at RTL freeze | 51.3% after placement (outline derived from synthesis, not frozen) | R02 |
+| Utilization | 53% at RTL freeze | 51.6% after placement (outline derived from synthesis, not frozen) | R03 |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
 | Setup and hold at slow and fast, both modes, extracted | no violation | not run | |
@@ -77,6 +77,6 @@ is redone only when the content of its inputs changes.
 - Clock trees for `clk` and `axi_clk`: a trial tree left 2.7 ns of skew between gated branches and free flops.
 - Routing, antenna repair, fill, GDS and the ECO stage have scripts but have not run to completion.
 - The whole sign-off (`make signoff`) has not run; no timing is extracted, no hold is checked at the fast corner.
-- The worst placed path runs from `pix_in_data` through the pairing decision into `u_ingest.ready_q` (-0.151 ns).
+- The worst placed path runs from `pix_in_valid` through the early start of the first neighbor reads into `u_nbr_store.bank_enable_q` (-0.203 ns).
 - The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
 - RTL freeze is not declared; the outline is derived from each synthesis until then.
