@@ -638,4 +638,6 @@ floorplan puts them. The reserve is useful skew: the bank clocks may arrive
 up to about 0.5 ns before the read registers' clocks, because the banks'
 input paths (address, enables and write data straight from flops) have
 several nanoseconds to spare. The placed timing in ``runs/`` lists every
-bank-to-read-register path with its slack.
+bank-to-read-register path with its slack. In the placement of run R03 all
+384 paths meet with ideal clocks, the worst by 0.134 ns, close to the margin
+estimated here.
