@@ -69,3 +69,13 @@ scripts as committed with this table.
      - not run
      - 798,207 after repair
      - r03_pixel_port_decision.rst
+   * - R04
+     - 3bbce7c (RTL)
+     - clock tree
+     - -0.635
+     - -19.0
+     - +0.039
+     - 15 (run 3)
+     - not run
+     - 843,368
+     - r04_clock_tree.rst

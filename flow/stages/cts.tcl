@@ -1,6 +1,9 @@
 # Clock tree stage
 source flow/zunyite_imd/setup.tcl
 foreach library [lsort [glob flow/lib/*.tcl]] { source $library }
+
+# Take the thread count from make's command line
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set func_sdc $::env(FUNC_SDC)
 file mkdir $report_dir
 

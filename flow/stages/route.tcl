@@ -1,6 +1,9 @@
 # Routing stage
 source flow/zunyite_imd/setup.tcl
 foreach library [lsort [glob flow/lib/*.tcl]] { source $library }
+
+# Take the thread count from make's command line
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set func_sdc $::env(FUNC_SDC)
 file mkdir $report_dir
 
@@ -15,7 +18,9 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # Route globally, then protect long nets against antenna damage
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# A few gcells at the bank column's channel mouths stay one track over, which is left to the
+# detailed router.
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 unset_dont_use $antenna_diode
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30

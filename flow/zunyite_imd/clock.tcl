@@ -1,16 +1,262 @@
 # Zunyite-IMD clock tree
 
-# Estimate clock wires on the upper layers that the tree routes on
-set_wire_rc -clock -layer Metal4
+# Slow-corner clock arrival at a pin of the database
+proc clock_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
 
-# Build the trees with leaves of eight, the Liberty fanout limit
-# Dummy loads are left out, because the tree builder finds no LEF master for its inverter here
-# (CTS-0118).
+# Mean slow-corner clock arrival over a list of flops
+proc mean_flop_arrival {flops} {
+    set total 0.0
+    foreach inst $flops { set total [expr {$total + [clock_arrival [$inst findITerm CLK]]}] }
+    return [expr {$total / [llength $flops]}]
+}
+
+# Nets of a tree below a root net and ahead of any clock gate, each with its driving buffer
+proc ungated_tree_nets {root} {
+    set block [ord::get_db_block]
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+                set output [$inst findITerm X]
+                lappend found [list [$output getNet] $output]
+                lappend next [$output getNet]
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put them on one tree with the clock gates and leave that tree unbalanced
+# against the free flops, so they are hung on the built register tree instead.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getName] ne "clk"} { error "clock: [$inst getName] is clocked from [[$iterm getNet] getName]" }
+        $iterm disconnect
+        lappend sram_clock_pins $iterm
+    }
+}
+puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off clk"
+
+# Build both trees
+# Clock gates count as macro sinks, so they get the same cluster limits as the flops. Dummy loads
+# are left out, because the tree builder finds no LEF master for its inverter here (CTS-0118).
+# Clock wires keep the flow's estimate, which every later stage uses until extraction, so that
+# the tree is balanced and hold is repaired on the same figures.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets -dont_use_dummy_load
+    -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_gate_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Split the leaf nets whose far registers see a slow clock edge
+# The tree builder stops dividing a gated branch at eight sinks however far apart they are, and
+# several branches in u_nbr_store run along the whole bank column. Each group of nearby registers
+# on such a net gets a buffer of its own.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set slow 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} { set loads {}; break }
+        lappend loads $iterm
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+        if {[get_property $pin slew_max] > $cts_leaf_slew} { set slow 1 }
+    }
+    if {!$slow || [llength $loads] < 2} continue
+    set sorted [lsort -command {apply {{a b} {
+        lassign [[$a getInst] getLocation] ax ay
+        lassign [[$b getInst] getLocation] bx by
+        expr {$ay == $by ? $ax - $bx : $ay - $by}
+    }}} $loads]
+    set groups {}
+    set group {}
+    foreach iterm $sorted {
+        lassign [[$iterm getInst] getLocation] x y
+        if {[llength $group]} {
+            lassign [[[lindex $group 0] getInst] getLocation] x0 y0
+            if {[llength $group] >= $cts_cluster_size || abs($x - $x0) + abs($y - $y0) > $cts_leaf_span * $dbu} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $iterm
+    }
+    lappend groups $group
+    foreach group $groups {
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] ix iy
+            set x [expr {$x + $ix / double($dbu) / [llength $group]}]
+            set y [expr {$y + $iy / double($dbu) / [llength $group]}]
+        }
+        set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/CLK }]
+        insert_buffer -buffer_cell $cts_leaf_buffer -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list $x $y] -buffer_name clock_leaf_$split -net_name clock_leaf_net_$split
+        incr split
+    }
+}
+estimate_parasitics -placement
+puts "clock: $split leaf buffers added on slow leaf nets"
+
+# Sort the flops by clock
+set core_flops {}
+set config_flops {}
+foreach inst [find_flops] {
+    if {[port_source [$inst findITerm CLK]] eq "axi_clk"} { lappend config_flops $inst } else { lappend core_flops $inst }
+}
+set core_latency [mean_flop_arrival $core_flops]
+
+# Target each SRAM clock: the banks lead their read registers, the others take the mean
+set read_flops {}
+foreach inst [dict get [neighbor_read_cone] reads] {
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} { lappend read_flops $inst }
+}
+set read_latency [mean_flop_arrival $read_flops]
+puts [format "clock: clk mean %.3f ns, %d bank read registers %.3f ns" $core_latency [llength $read_flops] $read_latency]
+
+# Hang the SRAM clock pins from buffers on the register tree
+# That is the tree of the free flops, which the tree builder roots at clk_regs. The six banks share
+# one strong buffer in channel 1, whose net runs up the column past every bank pin. The other SRAMs
+# get a buffer each, in the channel that their pins face.
+set taps [ungated_tree_nets [$block findNet clk_regs]]
+set groups [dict create]
+foreach iterm $sram_clock_pins {
+    set inst [$iterm getInst]
+    set group [expr {[[$inst getMaster] getName] eq $bank_master ? "banks" : [$inst getName]}]
+    dict lappend groups $group $iterm
+}
+set hung {}
+set index 0
+dict for {group pins} $groups {
+    set cell [expr {$group eq "banks" ? $bank_clock_buffer : $sram_clock_buffer}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        $iterm connect $net
+        set x [expr {$x + [[$iterm getBBox] xMin] / [llength $pins]}]
+        set y [expr {$y + [[$iterm getBBox] yMin] / [llength $pins]}]
+    }
+
+    # Move a single macro's buffer off the macro into the channel that its pins face
+    if {$group ne "banks"} {
+        set macro [[[lindex $pins 0] getInst] getBBox]
+        if {$y - [$macro yMin] < [$macro yMax] - $y} {
+            set y [expr {[$macro yMin] - round(($halo + $row_height) * $dbu)}]
+        } else {
+            set y [expr {[$macro yMax] + round($halo * $dbu)}]
+        }
+    }
+    set spot ""
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        if {$x < [[$row getBBox] xMin] || $x >= [[$row getBBox] xMax]} continue
+        if {$spot eq "" || abs($row_y - $y) < abs([lindex $spot 1] - $y)} {
+            set site [[$row getSite] getWidth]
+            set spot [list [expr {$row_x + (($x - $row_x) / $site) * $site}] $row_y [$row getOrient]]
+        }
+    }
+    $buffer setOrient [lindex $spot 2]
+    $buffer setLocation [lindex $spot 0] [lindex $spot 1]
+    $buffer setPlacementStatus PLACED
+
+    set target [expr {$group eq "banks" ? $read_latency - $bank_clock_lead : $core_latency}]
+    lappend hung [dict create group $group pins $pins buffer $buffer target $target hang 0.3 done 0]
+    incr index
+}
+
+# Place the taps, then correct the buffer delay guess from the result and move the taps that missed
+# Each tap net takes one SRAM buffer at most, so that no tree net gets much extra load.
+for {set trial 0} {$trial < 4} {incr trial} {
+    set moved 0
+    foreach entry $hung {
+        if {[dict get $entry done]} continue
+        set input [[dict get $entry buffer] findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        lassign [[dict get $entry buffer] getLocation] buffer_x buffer_y
+        set best ""
+        set best_cost Inf
+        foreach tap $taps {
+            lassign $tap tap_net driver
+            set distance Inf
+            set taken 0
+            foreach load [$tap_net getITerms] {
+                if {[string match sram_clock_buffer* [[$load getInst] getName]]} { set taken 1; break }
+                lassign [[$load getInst] getLocation] x y
+                set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+            }
+            if {$taken} continue
+            set cost [expr {abs([clock_arrival $driver] + [dict get $entry hang] - [dict get $entry target]) + $distance * 0.0005}]
+            if {$cost < $best_cost} { set best_cost $cost; set best $tap }
+        }
+        $input connect [lindex $best 0]
+        incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+    set updated {}
+    foreach entry $hung {
+        set driver [lindex [lsearch -inline -index 0 $taps [[[dict get $entry buffer] findITerm A] getNet]] 1]
+        set arrival 0.0
+        foreach pin [dict get $entry pins] {
+            set arrival [expr {$arrival + [clock_arrival $pin] / [llength [dict get $entry pins]]}]
+        }
+        dict set entry hang [expr {$arrival - [clock_arrival $driver]}]
+        dict set entry done [expr {abs($arrival - [dict get $entry target]) < $sram_clock_tolerance}]
+        lappend updated $entry
+    }
+    set hung $updated
+}
+foreach entry $hung {
+    foreach pin [dict get $entry pins] {
+        puts [format "clock: %s/%s at %.3f ns for %.3f, from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+            [clock_arrival $pin] [dict get $entry target] [[[[dict get $entry buffer] findITerm A] getNet] getName]]
+    }
+}
+
+# Delay axi_clk ahead of its tree to the mean arrival of clk
+# The two clocks are timed as synchronous, so their registers must be clocked together.
+set root [lindex [ungated_tree_nets [[$block findBTerm axi_clk] getNet]] 0 1]
+lassign [[$root getInst] getLocation] root_x root_y
+set gap [expr {$core_latency - [mean_flop_arrival $config_flops]}]
+array set step {long 0.6 short 0.1}
+set index 0
+while {$gap > $step(short) / 2 && $index < 40} {
+    set length [expr {$gap > $step(long) ? "long" : "short"}]
+    insert_buffer -buffer_cell $axi_delay_cells($length) -net [get_nets [[[$block findBTerm axi_clk] getNet] getName]] \
+        -location [list [micron $root_x] [micron $root_y]] \
+        -buffer_name axi_clk_delay_$index -net_name axi_clk_delay_net_$index
+    estimate_parasitics -placement
+    set left [expr {$core_latency - [mean_flop_arrival $config_flops]}]
+    set step($length) [expr {$gap - $left}]
+    set gap $left
+    incr index
+}
+puts [format "clock: axi_clk mean %.3f ns against clk %.3f ns after %d delay cells" \
+    [mean_flop_arrival $config_flops] $core_latency $index]
+global_connect
 
 # Reread the constraints so that port budgets follow the built tree
 set ::clock_tree_built 1
