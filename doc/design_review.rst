@@ -34,7 +34,7 @@ that covers the fault and its state in this repository.
      - Serious
      - The worst neighbor bit travels about 1.45 mm to read registers drawn at bank 0's height and leaves about zero slack after the 5.24 ns access.
      - The 3:1 select, read registers and ``pred_gen`` sit level with channel 1, so the worst path is about 1.1 mm. The budget is derived from Liberty figures in :doc:`specification`. Earlier bank clocks are the reserve.
-     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst). Not yet repeated with the clock tree and extracted parasitics.
+     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst), and by 0.039 ns after the clock tree with the banks clocked 0.25-0.28 ns early (runs/r04_clock_tree.rst). Not yet repeated with extracted parasitics.
    * - DR-5
      - Serious
      - A context's macroblock is B of one pair and its successor A of the next. One context word held the corner and block 15's mode, written after cycle 254, while the successor needs it in cycle 256.

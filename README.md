@@ -11,9 +11,10 @@ release that withdraws the 512x64 macro.
 
 ![Placed layout](runs/layout.png)
 
-**Status: not signed off.** The full design is placed (R03). Clock tree,
-routing, extraction and the whole sign-off run have not been done yet, and the
-RTL is not frozen. Open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The full design is placed (R03) and has clock
+trees (R04). Routing stopped after global routing, and extraction and the
+whole sign-off run have not been done yet. The RTL is not frozen. Open items
+are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -21,6 +22,7 @@ RTL is not frozen. Open items are listed in `signoff/pending` and below.
 |---|---|---|---|
 | Core clock | 7.5 ns at slow, 1.08 V, 125 C, with 5% OCV and 250 ps uncertainty | -0.203 ns WNS, -1.342 ns TNS after placement, ideal clocks | R03, `runs/r03_pixel_port_decision.rst` |
 | Neighbor read, bank to read register | met at slow corner | +0.134 ns worst of 384 paths, ideal clocks | R03 |
+| Core clock after the clock tree | as above | -0.635 ns WNS, -19.0 ns TNS; hold +0.039 ns; placement parasitics | R04, `runs/r04_clock_tree.rst` |
 | Throughput | 128 cycles per macroblock with nine lanes, 192 with five | 192 (five lanes) | sign-off bench, `+test=workload` |
 | Pair latency | 410 cycles with nine lanes, 538 with five | 526 | sign-off bench, `+test=workload` |
 | Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18 | sign-off bench, `+test=workload` |
@@ -74,9 +76,10 @@ is redone only when the content of its inputs changes.
 
 ## Open items
 
-- Clock trees for `clk` and `axi_clk`: a trial tree left 2.7 ns of skew between gated branches and free flops.
-- Routing, antenna repair, fill, GDS and the ECO stage have scripts but have not run to completion.
+- After the clock tree, 43 of 49 failing endpoints start at `pix_in_valid`: the port budgets count from a mean clock arrival of 2.83 ns, and the paths into `u_ingest` and `u_nbr_store.bank_enable_q` lose about 0.28 ns to the derates on both latencies (R04).
+- Global routing left 15 overflows at the bank column's channel mouths, and antenna repair stopped on six diodes that could not be legalized. Detailed routing, fill, GDS and the ECO stage have scripts but have not run.
+- Liberty slew limits are missed at bank `A_DIN` pins and at three clock-gate enables in `u_nbr_store`.
 - The whole sign-off (`make signoff`) has not run; no timing is extracted, no hold is checked at the fast corner.
-- The worst placed path runs from `pix_in_valid` through the early start of the first neighbor reads into `u_nbr_store.bank_enable_q` (-0.203 ns).
+- The worst placed path runs from `pix_in_valid` through the early start of the first neighbor reads into `u_nbr_store.bank_enable_q` (-0.203 ns with ideal clocks).
 - The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
 - RTL freeze is not declared; the outline is derived from each synthesis until then.
