@@ -58,8 +58,8 @@
     ],
     "plusargs": [
       "+test=workload +slot=12",
-      "+test=one_context +slot=12",
-      "+test=slices +slot=12",
+      "+test=one_context +then=wide_frame +slot=12",
+      "+test=slices +then=slice_start +slot=12",
       "+test=b_then_a +slot=12",
       "+test=qp_sweep +slot=12",
       "+test=errors +gaps=50 +seed=5 +slot=12",

@@ -75,3 +75,49 @@ that covers the fault and its state in this repository.
      - With the divider outside the block, ``axi_clk`` would shift at 12.5 MHz while the constraints say 25 MHz.
      - The integration notes require the chip to bypass its divider in test mode.
      - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns on the placed database and passes. Not yet run on the final netlist.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below.
+Each has a directed test or a constraint, run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 28 27 30
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run, state
+   * - DR-13
+     - Serious
+     - One context 45 macroblocks wide: (44,0) opens a pair as A and (0,1) has no neighbor in A, so it becomes B. Both macroblocks then send context 0, block 0, row 0 and so on, and the east sinks, which see only context, block and row, mix them up.
+     - A candidate with A's context is always dependent, so two macroblocks of one context never share a pair. One context alone still runs at 32 slots per macroblock.
+     - Fixed. Bench run ``one_context +then=wide_frame`` sends (44,0) then (0,1) and checks every beat against the model. Every run checks at the ports that the two macroblocks of a pair differ in context.
+   * - DR-14
+     - Serious
+     - A slice that starts in mid-frame, such as context 1 at (0,34), never loads its working copy if the frame start is read from the position, and every slice start reloads it if it is read from missing neighbors.
+     - None needed. The descriptor has a ``first`` bit, and the copy is loaded on that bit only. :doc:`interface` now says so in the descriptor table.
+     - Already handled. Bench run ``slices +then=slice_start`` starts context 1 at (0,34) with ``first`` and no neighbors and checks every beat. Run ``context_write`` covers a write in mid-frame.
+   * - DR-15
+     - Serious
+     - The last two macroblocks of a frame, (43,29) and (44,29), are sent back to back without ``single``. The second depends on the first and becomes A of a new pair, which waits for a partner that never comes.
+     - None needed in the design. ``single`` already means that a macroblock waits for no successor, in either position. :doc:`interface` now states it so and requires it on the last macroblock before any pause.
+     - Already handled. ``one_context +then=wide_frame`` ends a frame this way with ``single`` on the last macroblock only, and the bench fails if any output is missing 781 cycles after the last beat. Clearing that ``single`` makes the run fail.
+   * - DR-16
+     - Serious
+     - ``axi_rst_n`` falls alone just before a ``clk`` edge. The command register clears asynchronously inside the setup window of the ``clk`` flops that sample it, so they can go metastable, and no timing check sees it.
+     - Both resets pass their synchronizer on assertion as well as release. Every clear pin is then driven from a flop of its domain, so recovery, removal and clear-to-output paths into the other domain are timed like any other path.
+     - Fixed. Every bench run models both synchronizers at the ports and fails if a domain enters reset other than at its own clock edge. Runs ``core_reset`` and ``axi_reset`` drop each reset alone in mid-traffic. Timing of the clear paths is part of the sign-off slack check.
+   * - DR-17
+     - Serious
+     - ``rst_n`` is low and ``axi_rst_n`` high. A ``CONTROL`` write is taken and answered OKAY, but its command reaches a core held in reset and is lost.
+     - The register file samples the core's reset on ``axi_clk``, holds its ready outputs at 0 while the core is in reset, and answers SLVERR to a transfer that the core's reset caught. The write response moves to the second ``axi_clk`` edge, after the command has acted.
+     - Fixed. ``core_reset`` ends with a sweep of 18 positions of the ``rst_n`` fall around a write and a read, each checked for its response, data and ready. The control unit test repeats it at eight and six edges.
+   * - DR-18
+     - Minor
+     - The chip delivers ``axi_clk`` 150 ps after ``clk`` through its divider. A ``clk`` to ``axi_clk`` path that signed off at zero hold slack fails by 100 ps, and the chip team has no skew figure to meet.
+     - The integration notes limit the skew between the two clock pins to 0.10 ns either way, and the functional constraints add it to the uncertainty of the paths between the clocks: 0.35 ns setup and 0.15 ns hold.
+     - Fixed in ``flow/constraints/zunyite_imd.func.sdc``. Sign-off times every path between the clocks with the larger uncertainty.

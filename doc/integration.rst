@@ -13,8 +13,11 @@ Clocks
 Drive ``clk`` from the chip PLL at 133 MHz or less (7.5 ns is timed). Drive
 ``axi_clk`` from a divide-by-two of the same clock whose rising edges are
 aligned with ``clk``'s. The block times the two clocks as synchronous and has
-no synchronizer between them, so the divider must not add more than the skew
-that your top-level timing allows between the two trees at the block pins.
+no synchronizer between them. Keep the skew between the ``clk`` and
+``axi_clk`` pins of the block within 0.10 ns, early or late, including the
+divider's delay. The block's constraints already count that 0.10 ns in the
+uncertainty of the paths between the two clocks (0.35 ns setup, 0.15 ns hold),
+so a larger skew is not covered by its sign-off.
 
 In test mode the chip must bypass its divider, so that both clocks reach the
 block at the scan shift rate of 25 MHz (40 ns). The block's shift constraints
@@ -24,10 +27,11 @@ assume exactly that. A divided ``axi_clk`` in test mode would shift chain 7 at
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` may be asserted at any time, asynchronously. Each
-is released inside the block through a two-stage synchronizer on its own
-clock. Hold ``test_mode`` at 0 in functional operation, since 1 bypasses the
-synchronizers. What a reset of one domain alone does is in :doc:`interface`.
+``rst_n`` and ``axi_rst_n`` may fall and rise at any time. Each passes a
+two-stage synchronizer on its own clock in both directions, so keep both
+clocks running while a reset is asserted and hold each reset low for at least
+four ``clk`` cycles. Hold ``test_mode`` at 0 in functional operation, since 1
+bypasses the synchronizers. What a reset of one domain alone does is in :doc:`interface`.
 After ``rst_n`` write ``CONTROL.run`` and start every context with a
 ``first`` descriptor.
 

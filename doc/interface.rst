@@ -24,7 +24,7 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asserted asynchronously
+     - Core reset, active low. Synchronized to ``clk`` on assertion and release
    * - ``axi_clk``
      - in
      - 1
@@ -32,7 +32,7 @@ Ports
    * - ``axi_rst_n``
      - in
      - 1
-     - Configuration reset, active low, asserted asynchronously
+     - Configuration reset, active low. Synchronized to ``axi_clk`` on assertion and release
    * - ``test_mode``
      - in
      - 1
@@ -143,10 +143,10 @@ beat ``i`` (0-63) carries row ``i / 4`` and columns ``4(i mod 4)`` to
      - The macroblock above and to the left is available
    * - 30
      - ``single``
-     - Run this macroblock alone, without a partner (end of a frame or slice)
+     - Do not wait for a macroblock after this one. Required on the last macroblock before any pause in the stream
    * - 31
      - ``first``
-     - First macroblock of a frame or slice in this context. The core loads its working copy of the context's configuration
+     - First macroblock of a frame or slice in this context. The core loads its working copy of the context's configuration on this flag only, never from ``mb_x``, ``mb_y`` or the availability flags, so a slice that starts in the middle of a frame loads its copy too
 
 Readiness
 ~~~~~~~~~
@@ -158,8 +158,11 @@ pair is running or the running pair, started in cycle ``S``, has reached cycle
 ``S + 122`` (``S + 250`` with 12-cycle slots). A pair runs from its start to
 the end of its slot 31. Once open, the window stays open until the pair's last
 beat has been accepted, and ``pix_in_ready`` is then 0 until the next window.
-A pair waits for its partner as long as it takes, so send the last macroblock
-of a frame with ``single`` set.
+A macroblock that becomes A waits for its partner as long as it takes, unless
+it has ``single`` set. You must therefore set ``single`` on the last macroblock
+before any pause in the stream, such as the end of a frame or slice, or
+whenever the next macroblock is not ready to follow. ``single`` is allowed on
+either member of a pair.
 
 Pairs
 ~~~~~
@@ -168,12 +171,15 @@ Macroblocks form pairs in arrival order. The first accepted macroblock of a
 window becomes A. The next macroblock becomes B unless one of these holds:
 
 * A has ``single`` set. A runs alone, and the next macroblock opens the next pair.
-* The candidate's descriptor is dependent on A: same ``context``, and either
-  ``avail_left`` is set and its ``mb_x`` is A's plus one, or ``avail_topleft``,
-  ``avail_top`` or ``avail_topright`` is set and its ``mb_x`` is A's plus one,
-  equal to A's or A's minus one respectively. A runs alone. The candidate's
-  descriptor beat is the last beat of A's pair, and the candidate becomes A of
-  the next pair, whose window then starts with the candidate's first pixel beat.
+* The candidate has A's ``context``. A runs alone. The candidate's descriptor
+  beat is the last beat of A's pair, and the candidate becomes A of the next
+  pair, whose window then starts with the candidate's first pixel beat. If the
+  candidate has ``single`` set, it runs alone as well and waits for no partner.
+
+Two macroblocks of one context never share a pair, even when neither is a
+neighbor of the other, because the output sidebands carry the context and the
+block but not the macroblock. The two macroblocks of every pair therefore
+differ in ``coef_out_context`` and ``recon_out_context``.
 
 A pair starts in the fifth cycle after its last beat, ``S = L + 5``, but not
 before ``S_prev + 32 x slot``. Its 32 slots follow back to back. Slot ``s``
@@ -287,12 +293,28 @@ AXI4-Lite timing
 A transfer is taken in the cycle of its address handshake. The slave takes a
 write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1 and no response
 is outstanding. It then raises ``s_axi_awready`` and
-``s_axi_wready`` together for one cycle, and raises ``s_axi_bvalid`` in the
-next cycle until ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is 1
+``s_axi_wready`` together for one cycle. A write taken at ``axi_clk`` edge
+``E`` raises ``s_axi_bvalid`` at edge ``E + 2``, which holds until
+``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is 1
 and no read data is outstanding. ``s_axi_arready`` is 1 for one cycle and
-``s_axi_rvalid`` follows in the next cycle until ``s_axi_rready``. Read and
+``s_axi_rvalid`` rises at the next edge, ``E + 1``, until ``s_axi_rready``.
+The read data is captured at that edge. Read and
 write channels are independent. A read taken in the same cycle as a write to
 the same register returns the value from before the write.
+
+The register file keeps the state of ``clk``'s domain reset, sampled at every
+``axi_clk`` edge (``core_reset_seen``). ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` are 0 while ``axi_clk``'s domain is in reset or
+``core_reset_seen`` is 1. A transfer that was taken just before the core
+entered reset is answered with SLVERR as follows:
+
+* A write taken at edge ``E`` is answered SLVERR when ``core_reset_seen`` is 1
+  after edge ``E + 1`` or after edge ``E + 2``. Its ``CONTROL`` command acts at
+  the ``clk`` edge between those two, so SLVERR means exactly that the command
+  was lost. The rule applies to every address, so a ``CONTEXT`` write that took
+  effect can also be answered SLVERR.
+* A read taken at edge ``E`` is answered SLVERR, with ``s_axi_rdata`` 0, when
+  ``core_reset_seen`` is 1 after edge ``E + 1``.
 
 Commands to the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -318,8 +340,13 @@ disabled, and the macroblock is a descriptor error.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
+Each reset pin passes through a two-stage synchronizer on its own clock, for
+assertion as well as release. A domain therefore enters reset at the second
+rising edge of its clock after its pin falls, and leaves it at the second edge
+after the pin rises (one edge later when the first stage resolves late). Both
+clocks must run while a reset is asserted, and each pin must stay low for at
+least four ``clk`` cycles. ``test_mode`` bypasses both synchronizers. In the
+table, "during the reset" means while the domain is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +359,13 @@ synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
      - ``pix_in_ready`` is 0 during the reset. Beats in flight are lost. After release the core is stopped until ``run`` is written
      - No effect
    * - Pairs and output streams
-     - Pairs in flight are abandoned. Both ``valid`` outputs are 0 from the assertion on
+     - Pairs in flight are abandoned. Both ``valid`` outputs are 0 during the reset
      - No effect. Running frames continue with their working copies
    * - Working copies, counters, ``STATUS``
      - Cleared: every context is disabled until its next ``first`` descriptor
      - No effect
    * - Registers on ``axi_clk``
-     - No effect. ``CONTROL.run`` reads 0 and a command written during the reset is lost
+     - Kept. The AXI port takes no transfer while ``core_reset_seen`` is 1, and a write or read taken just before is answered SLVERR as given under AXI4-Lite timing
      - ``CONTEXT`` registers reset to 0. ``CONTROL.run`` still reads the core's state, which is unchanged. An AXI transfer is not taken during the reset. Writes already taken and not yet answered are lost with their response
    * - SRAM contents
      - Kept, but no later read uses a word written before the reset unless a new frame has written it
@@ -347,8 +374,8 @@ synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
 After ``rst_n`` the first macroblock of every context needs ``first`` set and
 must not claim neighbors from before the reset. The first beat can be accepted
 in the first cycle in which ``pix_in_ready`` is 1 after ``run`` is written. An
-AXI transfer can be taken in the first ``axi_clk`` cycle after
-``axi_rst_n``'s synchronizer releases.
+AXI transfer can be taken in the first ``axi_clk`` cycle in which
+``axi_clk``'s domain is out of reset and ``core_reset_seen`` is 0.
 
 Conflicts on one resource
 -------------------------

@@ -127,9 +127,11 @@ produces one macroblock every 128 cycles (192), the rate that sixteen D1
 streams or three 1080p30 streams need at 133 MHz (nine lanes) and sixteen D1
 or two 1080p30 streams need with five lanes.
 
-A macroblock that runs alone, because its successor depends on it or because
-it has ``single`` set, leaves its last row 325 cycles after its first beat.
-One context on its own therefore runs at 256 cycles per macroblock.
+A macroblock that runs alone, because its successor belongs to the same
+context or because it has ``single`` set, leaves its last row
+``69 + 30 x SLOT + 16`` cycles after its first beat: 325 with nine lanes and
+449 with five (``+ 20``). One context on its own therefore runs at 32 slots per
+macroblock, 256 cycles (384), which still carries one 1080p30 stream.
 
 Block path
 ----------
@@ -514,13 +516,32 @@ although it lasts two ``clk`` cycles. Counters, sticky flags and working
 copies stay on ``clk``, so no single-cycle event is lost.
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain,
-each through a two-stage ``reset_sync`` on its own clock. The core also
-synchronizes ``axi_rst_n`` into ``clk`` through a third ``reset_sync``
-(``u_rst_sync_cfg``) and loads a context copy as enabled only when that
-synchronized reset has been released for two cycles. An ``axi_rst_n``
-assertion therefore reaches the copy's load enable at the same edge at which it
-clears the register file, and a copy loaded at that edge is marked disabled, so
-no copy holds a mix of old and reset bits as a valid configuration.
+each through a two-stage ``reset_sync`` on its own clock. The synchronizer
+flops have no asynchronous clear, so a reset is synchronized on assertion as
+well as on release. Every register's clear pin is then driven from a flop of
+its own domain, and a clear is a timed path: recovery and removal at the clear
+pins, and clear to output into the other domain, like any other path between
+the two clocks. An asynchronous assertion would instead clear ``axi_clk``
+registers at an arbitrary point of a ``clk`` cycle, and a ``clk`` register
+that samples one of them, such as the command register, could go metastable.
+
+The core also synchronizes ``axi_rst_n`` into ``clk`` through a third
+``reset_sync`` (``u_rst_sync_cfg``) and loads a context copy as enabled only
+when that synchronized reset has been released for two cycles. Because
+``clk`` has two edges to each ``axi_clk`` edge, ``u_rst_sync_cfg`` asserts no
+later than the edge at which ``axi_rst_n`` clears the register file, and a copy
+loaded at that edge is marked disabled. No copy therefore holds a mix of old
+and reset bits as a valid configuration.
+
+The register file samples the ``clk`` domain's synchronized reset at every
+``axi_clk`` edge. It closes the AXI port while the core is in reset and answers
+a transfer caught by the core's reset with SLVERR, as given in
+:doc:`interface`. A command written to a core in reset is never answered OKAY.
+
+The two clocks enter on separate ports, and the chip must hold the skew
+between them within 0.10 ns either way. The functional constraints add that
+skew to the uncertainty of every path between the two clocks, in both
+directions: 0.35 ns for setup and 0.15 ns for hold.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 25 MHz; the chip bypasses its
@@ -636,8 +657,9 @@ Buffered wire at this corner costs about 0.3-0.4 ns per millimetre, so the
 path closes with a margin of about 0.1 ns when the selects sit where the
 floorplan puts them. The reserve is useful skew: the bank clocks may arrive
 up to about 0.5 ns before the read registers' clocks, because the banks'
-input paths (address, enables and write data straight from flops) have
-several nanoseconds to spare. The placed timing in ``runs/`` lists every
+input paths have several nanoseconds to spare. Write data comes straight from
+flops. Address and enables pass one 2:1 select, which the registered pair
+start drives, between a staged read and a staged write. The placed timing in ``runs/`` lists every
 bank-to-read-register path with its slack. In the placement of run R03 all
 384 paths meet with ideal clocks, the worst by 0.134 ns, close to the margin
 estimated here.

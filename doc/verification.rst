@@ -11,6 +11,31 @@ measures the throughput and latency figures at the ports. It also judges
 :doc:`interface` fixes their values, and checks that the fields of both east
 streams hold their last value between beats.
 
+A few checks hold in every run, whatever the case:
+
+* Block ``k`` of A and block ``k`` of B leave one slot apart. Two row 0 beats
+  with one block index one slot apart must therefore carry different contexts.
+* Every output of a case must have left within 781 cycles of the last input
+  beat (525 with 8-cycle slots). The last pair starts at most one pair period
+  after that beat, so the limit is 5 + 384 + 31 x 12 + 17 + 3 cycles. A case
+  that never finishes fails here instead of waiting for the stall limit.
+* The testbench keeps its own two-flop model of the ``clk`` and ``axi_clk``
+  reset synchronizers, in which each domain enters and leaves reset at the
+  second edge of its own clock after its pin moves. The sign-off rules keep
+  the testbench out of the design's hierarchy, so the model is judged at the
+  ports only. While it has the ``clk`` domain in reset, ``pix_in_ready`` and
+  both ``valid`` outputs must be 0, and the AXI monitor below takes
+  ``core_reset_seen`` and the ``axi_clk`` domain's reset from it.
+* Outside ``test_mode``, no output may change except at a rising edge of its
+  own clock (``clk`` for the pixel and east ports, ``axi_clk`` for the AXI
+  port). The reset runs drop their pins 0.3 ns after a clock edge, so an
+  asynchronous assertion shows up at once.
+* The AXI monitor keeps a model of ``core_reset_seen``. It expects the ready
+  outputs to stay 0 while it is 1, ``s_axi_bvalid`` two edges after the edge
+  that raised ``s_axi_awready``, SLVERR on a write when the model is 1 after
+  either of those two edges, and SLVERR with ``s_axi_rdata`` 0 on a read when
+  it is 1 after the edge that completes the read.
+
 Vector files
 ------------
 
@@ -85,7 +110,9 @@ Run the self-test to check the model against known H.264 results:
 It checks hand-worked transforms and quantizer outputs, the intra rounding
 offset, DC of 128 without neighbors, samples of the directional predictions,
 mode coding and tie breaking, a flat macroblock with zero levels, a QP 0
-round trip within one of the residual, the bank map and the pair rules. It
+round trip within one of the residual, the bank map and the pair rules. For
+the pair rules it sends (44, 0) and then (0, 1) of one context, which claims
+no neighbor inside (44, 0), and expects them in separate pairs. It
 prints one line per check, ends with the counts and exits with 1 if any check
 fails.
 
@@ -139,8 +166,8 @@ pair.
    * - ``one_context``
      - 845
      - 13
-     - 12
-     - 11
+     - 13
+     - 13
      - 0
      - 0
    * - ``slices``
@@ -178,6 +205,20 @@ pair.
      - 80
      - 0
      - 16
+   * - ``wide_frame``
+     - 3510
+     - 54
+     - 54
+     - 54
+     - 0
+     - 0
+   * - ``slice_start``
+     - 2600
+     - 40
+     - 24
+     - 8
+     - 0
+     - 0
 
 ``workload``
    Sixteen contexts, each a frame 3 macroblocks wide and 2 high, are sent
@@ -194,8 +235,7 @@ pair.
    One context sends a frame 1 macroblock wide and 3 high, then 2 by 2, then
    3 by 2. Each frame opens with ``first`` and closes with ``single``, and the
    context is configured 3 wide for all three. Every macroblock runs alone,
-   because its successor depends on it or because it ends a frame, except that
-   the rule pairs column 2 of row 0 with column 0 of row 1 in the last frame.
+   because its successor has its context or because it ends a frame.
 
 ``slices``
    One stream of 4 by 4 macroblocks is encoded as two slices, rows 0 and 1 in
@@ -218,9 +258,9 @@ pair.
    beats up to a ``pix_in_last``) and each descriptor error of
    :doc:`interface`. Several bad macroblocks arrive as candidates for B while A
    waits, and one dropped candidate is followed by a dependent one. Context 5
-   then forms a chain whose links are made by the left, the top-right and the
-   top-left claim alone. Dropped beats fall inside windows here, so the pair
-   latency limit does not apply to this case.
+   then sends a chain of four macroblocks that claim the left, the top-right,
+   the top-left or nothing, and each one runs alone. Dropped beats fall inside
+   windows here, so the pair latency limit does not apply to this case.
 
 ``qp_sweep``
    Four contexts of 7 by 2 macroblocks carry every QP from 0 to 51, the low
@@ -233,11 +273,126 @@ pair.
    Each of the sixteen contexts, 2 macroblocks wide, sends (0, 0), (1, 0), a
    macroblock at column 2 that the width rules out, (0, 1) and (1, 1), then a
    new frame whose (0, 0) has ``first`` set and claims its top-right. Every
-   candidate after the first is dependent on A, by the left, the top-right,
-   the left and the top-right claim in turn, so every macroblock runs alone and
-   A's window is closed by a dependent candidate in every context, with and
+   candidate after the first has A's context, so every macroblock runs alone
+   and A's window is closed by a dependent candidate in every context, with and
    without ``first``. The candidate beyond the width is dropped while A waits.
    The testbench sends this case in its AXI run, with register reads alongside.
+
+``wide_frame``
+   Context 9 is 45 macroblocks wide at base 100. Row 0 is sent in full, so
+   (44, 0) is followed by (0, 1), which claims the top and the top-right but
+   not the left. A column comparison would pair the two, and the context rule
+   keeps them apart. The case then jumps to the end of the frame and sends
+   (42, 28) to (44, 29) with ``single`` on (44, 29) alone. (44, 29) closes the
+   pair of (43, 29) and then runs alone at once, with no descriptor after it,
+   which the drain limit above checks. Every macroblock runs alone.
+
+``slice_start``
+   Two slices of one stream use context 0 at base 0 and context 1 at base 120,
+   both 5 wide. Slice 1 starts at row 34. Its first macroblock claims no
+   neighbor and carries ``first``, and it arrives right after slice 0's first
+   macroblock, so the working copy is loaded on a descriptor that is neither
+   at (0, 0) nor at the start of the stream. Both slices are sent twice, as
+   two frames. Where two macroblocks of one slice follow each other, the first
+   runs alone, so the case mixes full pairs with single ones.
+
+Bench runs
+----------
+
+The sign-off configuration lists the runs below. Each one is started with
+``tests/run_bench.sh`` and the plusargs shown, followed by ``+slot=12``. Set
+``BENCH_OUT`` to build and run in a folder other than ``build/tb``. A run of
+vectors given ``+then=CASE`` sends that case after its own, with the core
+still running and no reset in between. The counters carry on from the first
+case, so the second check of the counters expects the sum of both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Plusargs
+     - What the run adds to the checks above
+   * - ``+test=workload``
+     - Throughput and latency figures
+   * - ``+test=one_context +then=wide_frame``
+     - Both cases with beats back to back, so every macroblock runs alone
+   * - ``+test=slices +then=slice_start``
+     - Both cases with beats back to back, so a slice starts with ``first`` away from (0, 0) and the stream mixes full pairs with single ones
+   * - ``+test=b_then_a``, ``qp_sweep``
+     - The case of the same name with beats back to back
+   * - ``+test=errors +gaps=50 +seed=5``
+     - Framing and descriptor errors, with gaps in the input
+   * - ``+test=axi``
+     - Register map, SLVERR cases, ``wstrb``, held responses, ``CONTROL``, then ``dependent`` with reads alongside
+   * - ``+test=core_reset``
+     - ``rst_n`` falls in mid-pair while a block leaves. A read and a write held through the reset must be taken at the first ``axi_clk`` edge after the reset ends. A second case then runs, and the reset sweep below ends the run
+   * - ``+test=axi_reset``
+     - ``axi_rst_n`` falls while a write response waits. The response stays until the domain enters reset and is then lost. The first access after the release is taken at once. Two more resets then place a ``first`` descriptor on the edges around the core's own synchronizer, see below
+   * - ``+test=context_write``
+     - ``CONTEXT[1]`` is overwritten in the middle of context 1's frame in ``b_then_a``, and the running frame is unchanged
+   * - ``+test=one_context +gaps=50 +seed=2``
+     - Gaps in the input
+   * - ``+test=b_then_a +gaps=50 +seed=3 +test_mode``
+     - Gaps, with both reset synchronizers bypassed
+
+All twelve runs together take about 3 s of simulation on Verilator, with
+the build excluded.
+
+In the reset sweep, ``rst_n`` falls around AXI accesses at 18 positions. You
+can run it alone with ``+test=reset_sweep``. A write (``CONTROL`` and
+``CONTEXT[c]`` in turn) and a read of ``ID`` are presented ahead of
+``axi_clk`` edge X, and ``rst_n`` falls at 0.3 ns, 2.8 ns or 7.2 ns after
+``clk`` edge X + j. The core enters reset at edge X + j + 2. The sweep expects
+these answers, with ``s_axi_bvalid`` at X + 4 and ``s_axi_rvalid`` at X + 2
+(both counted in ``clk`` edges):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - j
+     - Access
+     - Write
+     - Read
+   * - -4, -3
+     - Held through the reset
+     - OKAY
+     - OKAY
+   * - -2, -1
+     - Taken at X
+     - SLVERR
+     - SLVERR, rdata 0
+   * - 0, 1
+     - Taken at X
+     - SLVERR
+     - OKAY
+   * - 2, 3, 4
+     - Taken at X
+     - OKAY
+     - OKAY
+
+After each reset a new access is presented at once and must be taken at the
+first ``axi_clk`` edge after the reset ends, and every ``CONTEXT`` write is
+read back, since it takes effect even when it is answered SLVERR. The sweep
+fails if it does not see both answers for writes and for reads. The core is
+started ahead of every ``CONTEXT`` step, so the fall of ``pix_in_ready``
+shows the ``clk`` edge at which the domain enters reset. Every ``CONTROL``
+step starts from a stopped core, so that a lost command stays visible.
+
+The SLVERR term for ``core_reset_seen`` one edge after the handshake cannot be
+told from the term one edge later at the ports. A reset pin must stay low for
+four ``clk`` cycles, so whenever the first term is 1 the second is 1 too.
+
+At the end of ``axi_reset``, ``axi_rst_n`` falls twice more, 0.3 ns after
+``clk`` edge X, with the core running and the pixel port idle. The core's copy
+of that reset (``u_rst_sync_cfg``) asserts at edge X + 2, so a working copy
+loaded at X + 2 is still enabled and one loaded at X + 3 is disabled. The
+first reset has a bench macroblock with ``first`` and ``single`` taken at
+X + 3, which must be dropped as a descriptor error. The second has the first
+descriptor of ``one_context`` taken at X + 2, and that case must then run as
+its vectors give. ``CONFIG_ERRORS`` counts the bench macroblock at the end.
+A synchronizer that asserts one edge early or late, or asynchronously, makes
+the run fail.
 
 Four-state check
 ----------------
@@ -268,11 +423,12 @@ from a copy of the RTL in ``build/`` and pass the copy with ``--rtl``.
 Coverage and mutants
 --------------------
 
-The sign-off coverage check over the twelve bench runs reaches 100% of the RTL
-lines and 100% of its branches. Of the mutants the sign-off check draws with
-its default seed, the benches catch 28 of 30 over all modules and 18 of 20 in
-control logic (bars 26 and 14). The four survivors cannot be seen at the
-ports, and no better test was found for them:
+The sign-off coverage check over the twelve bench runs reaches 100% of the
+RTL lines (801 of 801) and 100% of its branches (274 of 274). Of the mutants
+the sign-off check draws with its default seed, the benches catch 27 of 30
+over all modules and 18 of 20 in control logic (bars 26 and 14). Two more were
+set aside by the tool as changing only idle RAM pins. The five survivors
+cannot be seen at the ports, and no better test was found for them:
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +440,8 @@ ports, and no better test was found for them:
      - The gated registers capture a value that is stable for the whole cycle, so capturing half a cycle early gives the same result
    * - Write clock of the input buffer inverted
      - Writes land half a cycle early, and the ingest never writes a word that the running pair reads
+   * - ``blk_index == 0`` inverted in ``ident_load`` of ``nbr_store``
+     - The column and context of a macroblock are then captured at blocks 1 to 15 instead of block 0. Those blocks carry the same values, and the registers are first read after block 5
    * - ``bank_data_valid_q`` in ``nbr_store`` not reset
      - Its first clock edge in reset clears it. Only a reset shorter than one cycle in test mode could leave one stale load, and every pair reloads those registers before reading them
    * - First input of the AXI reset synchronizer's bypass stuck at 1 in the configuration copy's synchronizer

@@ -339,6 +339,52 @@ def case_qp_sweep(rng):
     return config, stream.beats
 
 
+def case_wide_frame(rng):
+    context, width = 9, 45
+    config = [0] * 16
+    config[context] = model.encode_context(100, width)
+    image = paint(rng, width, 2, lambda x, y: rng.choice(MIXED_KINDS))
+    tail = paint(rng, 3, 2, lambda x, y: rng.choice(MIXED_KINDS))
+    stream = Stream()
+
+    # Send row 0, whose end (44, 0) meets (0, 1) with the top and top-right claimed
+    for y, columns in ((0, range(width)), (1, range(3))):
+        for x in columns:
+            desc = descriptor(context, x, y, rng.randrange(10, 40), width, first=(x, y) == (0, 0),
+                              avail_topleft=y > 0 and x > 0)
+            stream.good(desc, macroblock_words(image, x, y))
+
+    # End the frame at (43, 29) and (44, 29), with single on the last one only
+    for x, y in ((42, 28), (43, 28), (44, 28), (42, 29), (43, 29), (44, 29)):
+        claims = dict(avail_left=x > 42) if y == 28 else dict(avail_left=x > 42, avail_topleft=x > 42)
+        desc = descriptor(context, x, y, rng.randrange(10, 40), width, top_row=28, single=(x, y) == (44, 29),
+                          **claims)
+        stream.good(desc, macroblock_words(tail, x - 42, y - 28))
+    return config, stream.beats
+
+
+def case_slice_start(rng):
+    config = [0] * 16
+    config[0] = model.encode_context(0, 5)
+    config[1] = model.encode_context(120, 5)
+    rows = {0: (0, 1), 1: (34, 35)}
+    images = {context: paint(rng, 5, 2, lambda x, y: rng.choice(MIXED_KINDS)) for context in rows}
+
+    # Open slice 1 at row 34 with first and no neighbors, right after slice 0's first macroblock
+    stream = Stream()
+    order = [0] + [1, 1, 0] * 3 + [0, 1, 0, 0, 1, 1, 0, 0, 1, 0]
+    for frame in range(2):
+        sent = {0: 0, 1: 0}
+        for context in order:
+            x, row = sent[context] % 5, sent[context] // 5
+            sent[context] += 1
+            y = rows[context][row]
+            desc = descriptor(context, x, y, (24, 33)[context], 5, top_row=rows[context][0],
+                              first=(x, row) == (0, 0), single=sent[context] == 10)
+            stream.good(desc, macroblock_words(images[context], x, row))
+    return config, stream.beats
+
+
 CASES = (
     ("workload", 11, case_workload),
     ("one_context", 12, case_one_context),
@@ -347,6 +393,8 @@ CASES = (
     ("errors", 15, case_errors),
     ("qp_sweep", 16, case_qp_sweep),
     ("dependent", 17, case_dependent),
+    ("wide_frame", 18, case_wide_frame),
+    ("slice_start", 19, case_slice_start),
 )
 
 

@@ -126,13 +126,10 @@ def descriptor_error(desc, copy):
     return None
 
 
+# The east streams tell the macroblocks of a pair apart by context alone, so one context never
+# pairs with itself, whatever the columns and claims.
 def depends_on(candidate, a):
-    if candidate.context != a.context:
-        return False
-    return ((candidate.avail_left and candidate.mb_x == a.mb_x + 1)
-            or (candidate.avail_topleft and candidate.mb_x == a.mb_x + 1)
-            or (candidate.avail_top and candidate.mb_x == a.mb_x)
-            or (candidate.avail_topright and candidate.mb_x == a.mb_x - 1))
+    return candidate.context == a.context
 
 
 # Pixel packing
@@ -860,14 +857,26 @@ def selftest_ingest(test):
     a = decode_descriptor(descriptor(1, 1))
     cases = [
         (dict(avail_left=True, mb_x=2), True),
-        (dict(avail_topleft=True, mb_x=2), True),
-        (dict(avail_top=True, mb_x=1), True),
-        (dict(avail_topright=True, mb_x=0), True),
-        (dict(avail_top=True, mb_x=2), False),
+        (dict(avail_top=True, mb_x=3), True),
+        (dict(mb_x=0, first=False), True),
         (dict(avail_left=True, mb_x=2, context=2), False),
+        (dict(context=0), False),
     ]
     verdicts = [depends_on(a._replace(**change), a) == expected for change, expected in cases]
     test.check("dependency rule", all(verdicts), str(verdicts))
+
+    # Let (44, 0) meet (0, 1) of its own context, which claims no neighbor inside it
+    wide = [encode_context(100, 45)] + [0] * 4 + [encode_context(300, 1)] + [0] * 10
+    beats = (macroblock(descriptor(0, 44))
+             + macroblock(descriptor(0, 0, mb_y=1, first=False, avail_top=True, avail_topright=True))
+             + macroblock(descriptor(5, 0))
+             + macroblock(descriptor(0, 1, mb_y=1, first=False, single=True)))
+    result = run(wide, beats)
+    members = [[mb.desc.context for mb in pair[3]] for pair in result.pairs]
+    closes = [pair[4] for pair in result.pairs]
+    test.check("one context never pairs with itself",
+               members == [[0], [0, 5], [0]] and closes == [65, 194, 259] and result.pairs[1][0] == 66,
+               "%s closing at %s" % (members, closes))
 
     beats = (macroblock(descriptor(0, 0))
              + [(1, descriptor(1, 0))]

@@ -39,7 +39,10 @@ module axi_regs (
   localparam logic [1:0] SLVERR = 2'b10;
 
   // AXI handshake
+  logic        core_reset_seen_q;
   logic        aw_ready_q;
+  logic        write_answer_q;
+  logic        write_error_q;
   logic        bvalid_q;
   logic [1:0]  bresp_q;
   logic        ar_ready_q;
@@ -48,6 +51,7 @@ module axi_regs (
   logic [1:0]  rresp_q;
   logic        write_taken;
   logic        read_taken;
+  logic        read_ok;
 
   // Register file
   logic [15:0][9:0] base_q;
@@ -84,19 +88,35 @@ module axi_regs (
   assign write_context = (s_axi_awaddr[11:6] == 6'b000100) && (s_axi_awaddr[1:0] == 2'b00);
   assign write_index = s_axi_awaddr[5:2];
 
-  // Raise both write readies for one cycle once address and data are there
+  // Sample the core's reset at every edge, and count it as seen while this domain is in reset
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      core_reset_seen_q <= 1'b1;
+    end else begin
+      core_reset_seen_q <= !rst_n;
+    end
+  end
+
+  // Raise both write readies for one cycle once address and data are there. Ready rises only
+  // at an edge that samples the core out of reset, so it is never 1 while the reset is seen.
   assign write_taken = aw_ready_q && s_axi_awvalid && s_axi_wvalid;
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       aw_ready_q <= 1'b0;
+      write_answer_q <= 1'b0;
+      write_error_q <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_q <= OKAY;
     end else begin
-      aw_ready_q <= s_axi_awvalid && s_axi_wvalid && !aw_ready_q && !bvalid_q;
+      aw_ready_q <= s_axi_awvalid && s_axi_wvalid && !aw_ready_q && !write_answer_q && !bvalid_q && rst_n;
+      write_answer_q <= write_taken;
       if (write_taken) begin
+        write_error_q <= !(write_control || write_context);
+      end
+      if (write_answer_q) begin
         bvalid_q <= 1'b1;
-        bresp_q <= (write_control || write_context) ? OKAY : SLVERR;
+        bresp_q <= (write_error_q || core_reset_seen_q || !rst_n) ? SLVERR : OKAY;
       end else if (s_axi_bready) begin
         bvalid_q <= 1'b0;
       end
@@ -164,8 +184,9 @@ module axi_regs (
     endcase
   end
 
-  // Take a read and answer it in the next cycle
+  // Take a read and answer it in the next cycle, with data 0 when the core is in reset at that edge
   assign read_taken = ar_ready_q && s_axi_arvalid;
+  assign read_ok = read_hit && rst_n;
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -173,10 +194,10 @@ module axi_regs (
       rvalid_q <= 1'b0;
       rresp_q <= OKAY;
     end else begin
-      ar_ready_q <= s_axi_arvalid && !ar_ready_q && !rvalid_q;
+      ar_ready_q <= s_axi_arvalid && !ar_ready_q && !rvalid_q && rst_n;
       if (read_taken) begin
         rvalid_q <= 1'b1;
-        rresp_q <= read_hit ? OKAY : SLVERR;
+        rresp_q <= read_ok ? OKAY : SLVERR;
       end else if (s_axi_rready) begin
         rvalid_q <= 1'b0;
       end
@@ -185,7 +206,7 @@ module axi_regs (
 
   always_ff @(posedge axi_clk) begin
     if (read_taken) begin
-      rdata_q <= read_value;
+      rdata_q <= read_ok ? read_value : 32'h0;
     end
   end
 

@@ -85,12 +85,10 @@ module ingest (
 
   // Macroblock records
   logic [3:0] cur_context_q;
-  logic [7:0] cur_mb_x_q;
   logic [5:0] cur_qp_q;
   logic [3:0] cur_avail_q;
   logic       cur_single_q;
   logic [9:0] cur_column_q;
-  logic [7:0] a_mb_x_q;
   logic [3:0] a_context_q;
   logic [5:0] a_qp_q;
   logic [3:0] a_avail_q;
@@ -112,17 +110,14 @@ module ingest (
   logic [7:0] desc_mb_x;
   logic [5:0] desc_qp;
   logic       desc_left;
-  logic       desc_top;
   logic       desc_topright;
   logic       desc_topleft;
   logic       desc_first;
-  logic       cand_usable;
-  logic [7:0] cand_width;
-  logic [7:0] cand_last;
+  logic [7:0] fresh_width;
+  logic [7:0] kept_width;
+  logic       fresh_fits;
+  logic       kept_fits;
   logic       cand_ok;
-  logic [7:0] a_right;
-  logic [7:0] a_left;
-  logic       a_has_left;
   logic [3:0] late_context;
   logic [7:0] late_mb_x;
   logic       late_ok;
@@ -138,7 +133,6 @@ module ingest (
   assign desc_mb_x = pix_in_data[11:4];
   assign desc_qp = pix_in_data[25:20];
   assign desc_left = pix_in_data[26];
-  assign desc_top = pix_in_data[27];
   assign desc_topright = pix_in_data[28];
   assign desc_topleft = pix_in_data[29];
   assign desc_first = pix_in_data[31];
@@ -166,19 +160,22 @@ module ingest (
     end
   end
 
-  // Check a candidate for B against the copy it loads or finds. Only a candidate in A's
-  // context can close the pair, so the copy is selected by A's context, not by the port.
-  assign cand_usable = desc_first ? (cfg_usable[a_context_q] && cfg_ok) : copy_usable_q[a_context_q];
-  assign cand_width = desc_first ? cfg_width[a_context_q] : copy_width_q[a_context_q];
+  // Check a candidate for B against the register and against the copy, and let its first bit
+  // choose only at the end. Only a candidate in A's context can close the pair, so A's context
+  // selects both, and the port's bits meet nothing but comparators.
+  assign fresh_width = cfg_width[a_context_q];
+  assign kept_width = copy_width_q[a_context_q];
 
-  // Subtract ahead of the port's select, so the port only meets comparators
-  assign cand_last = desc_first ? (cfg_width[a_context_q] - 8'd1) : (copy_width_q[a_context_q] - 8'd1);
+  assign fresh_fits = cfg_usable[a_context_q] && cfg_ok
+                      && (desc_mb_x < fresh_width)
+                      && !(desc_topright && (desc_mb_x == fresh_width - 8'd1));
+  assign kept_fits = copy_usable_q[a_context_q]
+                     && (desc_mb_x < kept_width)
+                     && !(desc_topright && (desc_mb_x == kept_width - 8'd1));
 
-  assign cand_ok = cand_usable
-                   && (desc_mb_x < cand_width)
+  assign cand_ok = (desc_first ? fresh_fits : kept_fits)
                    && (desc_qp <= 6'd51)
-                   && !((desc_left || desc_topleft) && (desc_mb_x == 8'd0))
-                   && !(desc_topright && (desc_mb_x == cand_last));
+                   && !((desc_left || desc_topleft) && (desc_mb_x == 8'd0));
 
   // Check every descriptor again in the next cycle, when its copy is loaded
   assign late_context = beat_q[3:0];
@@ -190,16 +187,8 @@ module ingest (
                    && !((beat_q[26] || beat_q[29]) && (late_mb_x == 8'd0))
                    && !(beat_q[28] && (({1'b0, late_mb_x} + 9'd1) == {1'b0, copy_width_q[late_context]}));
 
-  // Find a neighbor inside A
-  // Guard the wrapped sums at columns 0 and 255
-  assign a_right = a_mb_x_q + 8'd1;
-  assign a_left = a_mb_x_q - 8'd1;
-  assign a_has_left = a_mb_x_q != 8'd0;
-
-  assign dependent = (desc_context == a_context_q)
-                     && (((desc_left || desc_topleft) && (desc_mb_x == a_right) && (a_mb_x_q != 8'd255))
-                         || (desc_top && (desc_mb_x == a_mb_x_q))
-                         || (desc_topright && a_has_left && (desc_mb_x == a_left)));
+  // Keep two macroblocks of one context out of a pair, since the east sidebands cannot tell them apart
+  assign dependent = desc_context == a_context_q;
 
   // Find the beat that ends the pair
   assign mb_end = take_pixel && (count_q == 6'd63) && pix_in_last;
@@ -208,8 +197,11 @@ module ingest (
   assign close_by_candidate = take_descriptor && !pix_in_last && a_done_q && dependent && cand_ok;
   assign pair_closing = close_by_end || close_by_candidate;
 
-  // The scheduler starts its first reads on this wider condition, which skips the slow checks
-  assign pair_may_close = close_by_end || (take_descriptor && !pix_in_last && a_done_q);
+  // Offer the beat that may end the pair to the scheduler from registered state alone. Its first
+  // neighbor reads go out in this cycle, and the start decides in the next whether they are used.
+  assign pair_may_close = ready_q
+                          && (((state_q == STATE_PIXELS) && (count_q == 6'd63) && cur_ok_q && (role_q || cur_single_q))
+                              || ((state_q == STATE_DESCRIPTOR) && a_done_q));
 
   // Framing and pair formation
   always_comb begin
@@ -376,7 +368,6 @@ module ingest (
 
   always_ff @(posedge cur_clk) begin
     cur_context_q <= beat_q[3:0];
-    cur_mb_x_q <= beat_q[11:4];
     cur_qp_q <= beat_q[25:20];
     cur_avail_q <= beat_q[29:26];
     cur_single_q <= beat_q[30];
@@ -393,7 +384,6 @@ module ingest (
 
   always_ff @(posedge a_clk) begin
     a_context_q <= cur_context_q;
-    a_mb_x_q <= cur_mb_x_q;
     a_qp_q <= cur_qp_q;
     a_avail_q <= cur_avail_q;
     a_column_q <= cur_column_q;

@@ -71,23 +71,23 @@ module nbr_store (
   logic edge_low_ctx;
   logic edge_high_ctx;
 
-  // Banks: pending write
+  // Banks: staged write
   logic        bank_din_clk;
   logic [63:0] bank_din_q;
   logic [10:0] bank_wword_q;
-  logic        bank_wpend_q;
+  logic        bank_wait_q;
   logic [10:0] bank_event_word;
-  logic        bank_write_ready;
-  logic        bank_write_go;
-  logic [10:0] bank_write_word;
-  logic [10:0] bank_access_word;
-  logic [2:0]  bank_index;
+  logic [2:0]  bank_read_index;
+  logic [2:0]  bank_write_index;
 
   // Banks: pins and read path
   logic [7:0]       bank_row_q;
   logic [5:0]       bank_enable_q;
-  logic             bank_write_q;
   logic             bank_read_q;
+  logic             bank_read_now;
+  logic             bank_write_now;
+  logic [5:0]       bank_select;
+  logic [7:0]       bank_address;
   logic [1:0]       bank_pair_q;
   logic             bank_lower_q;
   logic             bank_acc_valid_q;
@@ -112,16 +112,12 @@ module nbr_store (
   logic [7:0]  mode_din_q;
   logic [9:0]  mode_wcolumn_q;
   logic        mode_whalf_q;
-  logic        mode_wpend_q;
-  logic        mode_write_ready;
-  logic        mode_write_go;
-  logic [9:0]  mode_write_column;
-  logic        mode_write_half;
+  logic        mode_wait_q;
   logic [2:0]  mode_lane;
   logic [7:0]  mode_address_q;
-  logic        mode_enable_q;
-  logic        mode_write_q;
   logic        mode_read_q;
+  logic        mode_read_now;
+  logic        mode_write_now;
   logic [5:0]  mode_mask_q;
   logic [47:0] mode_bit_mask;
   logic [47:0] mode_dout;
@@ -148,15 +144,11 @@ module nbr_store (
   logic [15:0] ctx_second_q;
   logic [5:0]  ctx_wword_q;
   logic [1:0]  ctx_count_q;
+  logic [1:0]  ctx_count_left;
   logic [5:0]  ctx_event_word;
-  logic [1:0]  ctx_count_base;
-  logic [5:0]  ctx_word_base;
-  logic        ctx_write_go;
-  logic [5:0]  ctx_access_word;
-  logic [5:0]  ctx_address_q;
-  logic        ctx_enable_q;
-  logic        ctx_write_q;
   logic        ctx_read_q;
+  logic        ctx_read_now;
+  logic        ctx_write_now;
   logic [63:0] ctx_dout;
   logic        ctx_acc_valid_q;
   logic        ctx_acc_mb_q;
@@ -203,10 +195,16 @@ module nbr_store (
       .gated_clk(bank_low_clk[m])
     );
 
+    logic [31:0] bottom_q;
+    logic [3:0]  bottom_mode_q;
+
     always_ff @(posedge bank_low_clk[m]) begin
-      bank_low_q[m] <= edge_bottom;
-      mode_low_q[m] <= edge_mode;
+      bottom_q <= edge_bottom;
+      bottom_mode_q <= edge_mode;
     end
+
+    assign bank_low_q[m] = bottom_q;
+    assign mode_low_q[m] = bottom_mode_q;
 
     clock_gate u_gate_ctx_low (
       .clk(clk),
@@ -215,10 +213,16 @@ module nbr_store (
       .gated_clk(ctx_low_clk[m])
     );
 
+    logic [31:0] right_q;
+    logic [3:0]  right_mode_q;
+
     always_ff @(posedge ctx_low_clk[m]) begin
-      ctx_right_q[m] <= edge_right;
-      ctx_mode_q[m] <= edge_mode;
+      right_q <= edge_right;
+      right_mode_q <= edge_mode;
     end
+
+    assign ctx_right_q[m] = right_q;
+    assign ctx_mode_q[m] = right_mode_q;
 
     // Take the corner from pixel 15 of the top row
     clock_gate u_gate_corner (
@@ -228,9 +232,13 @@ module nbr_store (
       .gated_clk(corner_clk[m])
     );
 
+    logic [7:0] pixel_q;
+
     always_ff @(posedge corner_clk[m]) begin
-      corner_q[m] <= bank_rd_q[63:56];
+      pixel_q <= bank_rd_q[63:56];
     end
+
+    assign corner_q[m] = pixel_q;
 
     // Track half-filled words for the read check
     always_ff @(posedge clk or negedge rst_n) begin
@@ -270,38 +278,35 @@ module nbr_store (
     .gated_clk(bank_din_clk)
   );
 
+  assign bank_event_word = {ident_column_q[edge_mb], edge_block[2]};
+
   always_ff @(posedge bank_din_clk) begin
     bank_din_q <= {edge_bottom, bank_low_q[edge_mb]};
     bank_wword_q <= bank_event_word;
     mode_din_q <= {edge_mode, mode_low_q[edge_mb]};
     mode_wcolumn_q <= ident_column_q[edge_mb];
     mode_whalf_q <= edge_block[2];
+    for (int lane = 0; lane < 6; lane++) begin
+      mode_mask_q[lane] <= (mode_lane == 3'(lane));
+    end
   end
 
-  assign bank_event_word = {ident_column_q[edge_mb], edge_block[2]};
-
-  // Reads own their cycles, a write takes the next free one
-  assign bank_write_ready = edge_high_bank || bank_wpend_q;
-  assign bank_write_go = bank_write_ready && !bank_read_issue;
-  assign bank_write_word = edge_high_bank ? bank_event_word : bank_wword_q;
-  assign bank_access_word = bank_read_issue ? bank_read_word : bank_write_word;
-  assign bank_index = {bank_access_word[10:9], bank_access_word[8]};
+  // Offer each read one cycle ahead of its access
+  assign bank_read_index = {bank_read_word[10:9], bank_read_word[8]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_wpend_q <= 1'b0;
+      bank_wait_q <= 1'b0;
       bank_enable_q <= 6'd0;
-      bank_write_q <= 1'b0;
       bank_read_q <= 1'b0;
       bank_acc_valid_q <= 1'b0;
       bank_data_valid_q <= 1'b0;
       bank_load_valid_q <= 1'b0;
     end else begin
-      bank_wpend_q <= bank_write_ready && !bank_write_go;
+      bank_wait_q <= edge_high_bank || (bank_wait_q && !bank_write_now);
       for (int b = 0; b < 6; b++) begin
-        bank_enable_q[b] <= (bank_read_issue || bank_write_go) && (bank_index == 3'(b));
+        bank_enable_q[b] <= bank_read_issue && (bank_read_index == 3'(b));
       end
-      bank_write_q <= bank_write_go;
       bank_read_q <= bank_read_issue;
       bank_acc_valid_q <= bank_read_issue;
       bank_data_valid_q <= bank_acc_valid_q && read_live;
@@ -309,10 +314,24 @@ module nbr_store (
     end
   end
 
+  // Give the access to the read when its pair has started, else to the staged write. The first
+  // reads of a pair are offered before its last beat is known, so the pixel port reaches the
+  // banks only through the registered start (read_live).
+  assign bank_read_now = bank_read_q && read_live;
+  assign bank_write_now = bank_wait_q && !bank_read_now;
+  assign bank_write_index = {bank_wword_q[10:9], bank_wword_q[8]};
+  assign bank_address = bank_read_now ? bank_row_q : bank_wword_q[7:0];
+
+  always_comb begin
+    for (int b = 0; b < 6; b++) begin
+      bank_select[b] = bank_read_now ? bank_enable_q[b] : (bank_write_now && (bank_write_index == 3'(b)));
+    end
+  end
+
   // Register the pair and bank select with the address
   always_ff @(posedge clk) begin
-    bank_row_q <= bank_access_word[7:0];
     if (bank_read_issue) begin
+      bank_row_q <= bank_read_word[7:0];
       bank_pair_q <= bank_read_word[10:9];
       bank_lower_q <= bank_read_word[8];
       bank_acc_mb_q <= read_mb;
@@ -330,60 +349,60 @@ module nbr_store (
   // Neighbor banks, upper bank of each pair first
   sram_1p_256x64 u_bank0 (
     .clk(clk),
-    .chip_enable(bank_enable_q[0]),
-    .write_enable(bank_write_q),
-    .read_enable(bank_read_q),
-    .address(bank_row_q),
+    .chip_enable(bank_select[0]),
+    .write_enable(bank_write_now),
+    .read_enable(bank_read_now),
+    .address(bank_address),
     .write_data(bank_din_q),
     .read_data(bank_dout[0])
   );
 
   sram_1p_256x64 u_bank1 (
     .clk(clk),
-    .chip_enable(bank_enable_q[1]),
-    .write_enable(bank_write_q),
-    .read_enable(bank_read_q),
-    .address(bank_row_q),
+    .chip_enable(bank_select[1]),
+    .write_enable(bank_write_now),
+    .read_enable(bank_read_now),
+    .address(bank_address),
     .write_data(bank_din_q),
     .read_data(bank_dout[1])
   );
 
   sram_1p_256x64 u_bank2 (
     .clk(clk),
-    .chip_enable(bank_enable_q[2]),
-    .write_enable(bank_write_q),
-    .read_enable(bank_read_q),
-    .address(bank_row_q),
+    .chip_enable(bank_select[2]),
+    .write_enable(bank_write_now),
+    .read_enable(bank_read_now),
+    .address(bank_address),
     .write_data(bank_din_q),
     .read_data(bank_dout[2])
   );
 
   sram_1p_256x64 u_bank3 (
     .clk(clk),
-    .chip_enable(bank_enable_q[3]),
-    .write_enable(bank_write_q),
-    .read_enable(bank_read_q),
-    .address(bank_row_q),
+    .chip_enable(bank_select[3]),
+    .write_enable(bank_write_now),
+    .read_enable(bank_read_now),
+    .address(bank_address),
     .write_data(bank_din_q),
     .read_data(bank_dout[3])
   );
 
   sram_1p_256x64 u_bank4 (
     .clk(clk),
-    .chip_enable(bank_enable_q[4]),
-    .write_enable(bank_write_q),
-    .read_enable(bank_read_q),
-    .address(bank_row_q),
+    .chip_enable(bank_select[4]),
+    .write_enable(bank_write_now),
+    .read_enable(bank_read_now),
+    .address(bank_address),
     .write_data(bank_din_q),
     .read_data(bank_dout[4])
   );
 
   sram_1p_256x64 u_bank5 (
     .clk(clk),
-    .chip_enable(bank_enable_q[5]),
-    .write_enable(bank_write_q),
-    .read_enable(bank_read_q),
-    .address(bank_row_q),
+    .chip_enable(bank_select[5]),
+    .write_enable(bank_write_now),
+    .read_enable(bank_read_now),
+    .address(bank_address),
     .write_data(bank_din_q),
     .read_data(bank_dout[5])
   );
@@ -413,25 +432,17 @@ module nbr_store (
   end
 
   // Mode memory: one 16-bit field per column, written by byte lane
-  assign mode_write_ready = edge_high_bank || mode_wpend_q;
-  assign mode_write_go = mode_write_ready && !mode_read_issue;
-  assign mode_write_column = edge_high_bank ? ident_column_q[edge_mb] : mode_wcolumn_q;
-  assign mode_write_half = edge_high_bank ? edge_block[2] : mode_whalf_q;
-  assign mode_lane = {mode_write_column[9:8], mode_write_half};
+  assign mode_lane = {ident_column_q[edge_mb][9:8], edge_block[2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode_wpend_q <= 1'b0;
-      mode_enable_q <= 1'b0;
-      mode_write_q <= 1'b0;
+      mode_wait_q <= 1'b0;
       mode_read_q <= 1'b0;
       mode_acc_valid_q <= 1'b0;
       mode_data_valid_q <= 1'b0;
       mode_load_valid_q <= 1'b0;
     end else begin
-      mode_wpend_q <= mode_write_ready && !mode_write_go;
-      mode_enable_q <= mode_read_issue || mode_write_go;
-      mode_write_q <= mode_write_go;
+      mode_wait_q <= edge_high_bank || (mode_wait_q && !mode_write_now);
       mode_read_q <= mode_read_issue;
       mode_acc_valid_q <= mode_read_issue;
       mode_data_valid_q <= mode_acc_valid_q && read_live;
@@ -439,14 +450,13 @@ module nbr_store (
     end
   end
 
+  // Arbitrate as for the banks
+  assign mode_read_now = mode_read_q && read_live;
+  assign mode_write_now = mode_wait_q && !mode_read_now;
+
   always_ff @(posedge clk) begin
-    mode_address_q <= mode_read_issue ? mode_read_column[7:0] : mode_write_column[7:0];
-    if (mode_write_go) begin
-      for (int lane = 0; lane < 6; lane++) begin
-        mode_mask_q[lane] <= (mode_lane == 3'(lane));
-      end
-    end
     if (mode_read_issue) begin
+      mode_address_q <= mode_read_column[7:0];
       mode_field_q <= mode_read_column[9:8];
       mode_acc_mb_q <= read_mb;
       mode_acc_half_q <= mode_read_half;
@@ -467,10 +477,10 @@ module nbr_store (
 
   sram_1p_256x48 u_mode_mem (
     .clk(clk),
-    .chip_enable(mode_enable_q),
-    .write_enable(mode_write_q),
-    .read_enable(mode_read_q),
-    .address(mode_address_q),
+    .chip_enable(mode_read_now || mode_write_now),
+    .write_enable(mode_write_now),
+    .read_enable(mode_read_now),
+    .address(mode_read_now ? mode_address_q : mode_wcolumn_q[7:0]),
     .write_data({6{mode_din_q}}),
     .bit_mask(mode_bit_mask),
     .read_data(mode_dout)
@@ -495,15 +505,14 @@ module nbr_store (
     mode_rd_q <= mode_selected;
   end
 
-  // Context memory: two words after blocks 7 and 15
+  // Context memory: two words after blocks 7 and 15, arbitrated as for the banks
   assign ctx_event_word = {ident_context_q[edge_mb], 1'b0, edge_block[3]};
-  assign ctx_count_base = edge_high_ctx ? 2'd2 : ctx_count_q;
-  assign ctx_word_base = edge_high_ctx ? ctx_event_word : ctx_wword_q;
-  assign ctx_write_go = (ctx_count_base != 2'd0) && !ctx_read_issue;
-  assign ctx_access_word = ctx_read_issue ? ctx_read_word : ctx_word_base;
+  assign ctx_read_now = ctx_read_q && read_live;
+  assign ctx_write_now = (ctx_count_q != 2'd0) && !ctx_read_now;
+  assign ctx_count_left = ctx_count_q - 2'(ctx_write_now);
 
   // Swap in the second word once the first is written
-  assign ctx_din_load = edge_high_ctx || (ctx_write_q && !ctx_address_q[1]);
+  assign ctx_din_load = edge_high_ctx || (ctx_write_now && !ctx_wword_q[1]);
 
   clock_gate u_gate_ctx_din (
     .clk(clk),
@@ -529,25 +538,21 @@ module nbr_store (
     if (!rst_n) begin
       ctx_count_q <= 2'd0;
       ctx_wword_q <= 6'd0;
-      ctx_enable_q <= 1'b0;
-      ctx_write_q <= 1'b0;
       ctx_read_q <= 1'b0;
-      ctx_address_q <= 6'd0;
       ctx_acc_valid_q <= 1'b0;
       ctx_data_valid_q <= 1'b0;
       ctx_load_valid_q <= 1'b0;
     end else begin
-      if (ctx_write_go) begin
-        ctx_count_q <= ctx_count_base - 2'd1;
-        ctx_wword_q <= {ctx_word_base[5:2], 1'b1, ctx_word_base[0]};
+      if (edge_high_ctx) begin
+        ctx_count_q <= 2'd2;
+        ctx_wword_q <= ctx_event_word;
       end else begin
-        ctx_count_q <= ctx_count_base;
-        ctx_wword_q <= ctx_word_base;
+        ctx_count_q <= ctx_count_left;
+        if (ctx_write_now) begin
+          ctx_wword_q[1] <= 1'b1;
+        end
       end
-      ctx_enable_q <= ctx_read_issue || ctx_write_go;
-      ctx_write_q <= ctx_write_go;
       ctx_read_q <= ctx_read_issue;
-      ctx_address_q <= ctx_access_word;
       ctx_acc_valid_q <= ctx_read_issue;
       ctx_data_valid_q <= ctx_acc_valid_q && read_live;
       ctx_load_valid_q <= ctx_data_valid_q;
@@ -567,10 +572,10 @@ module nbr_store (
 
   sram_1p_64x64 u_ctx_mem (
     .clk(clk),
-    .chip_enable(ctx_enable_q),
-    .write_enable(ctx_write_q),
-    .read_enable(ctx_read_q),
-    .address(ctx_address_q),
+    .chip_enable(ctx_read_now || ctx_write_now),
+    .write_enable(ctx_write_now),
+    .read_enable(ctx_read_now),
+    .address(ctx_read_now ? ctx_acc_word_q : ctx_wword_q),
     .write_data(ctx_din_q),
     .read_data(ctx_dout)
   );
@@ -589,23 +594,23 @@ module nbr_store (
   // No word may be read while its write is staged
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (bank_acc_valid_q) begin
-        assert (!(bank_wpend_q && (bank_wword_q == bank_acc_word_q)))
+      if (bank_read_now) begin
+        assert (!(bank_wait_q && (bank_wword_q == bank_acc_word_q)))
           else $error("nbr_store: bank word %0d read while its write is pending", bank_acc_word_q);
         for (int m = 0; m < 2; m++) begin
           assert (!(bank_part_q[m] && ({ident_column_q[m], bank_part_high_q[m]} == bank_acc_word_q)))
             else $error("nbr_store: bank word %0d read while half of it is staged", bank_acc_word_q);
         end
       end
-      if (mode_acc_valid_q) begin
-        assert (!(mode_wpend_q && (mode_wcolumn_q == mode_acc_column_q) && (mode_whalf_q == mode_acc_half_q)))
+      if (mode_read_now) begin
+        assert (!(mode_wait_q && (mode_wcolumn_q == mode_acc_column_q) && (mode_whalf_q == mode_acc_half_q)))
           else $error("nbr_store: mode field of column %0d read while its write is pending", mode_acc_column_q);
         for (int m = 0; m < 2; m++) begin
           assert (!(bank_part_q[m] && (ident_column_q[m] == mode_acc_column_q) && (bank_part_high_q[m] == mode_acc_half_q)))
             else $error("nbr_store: mode field of column %0d read while half of it is staged", mode_acc_column_q);
         end
       end
-      if (ctx_acc_valid_q) begin
+      if (ctx_read_now) begin
         assert (!((ctx_count_q != 2'd0) && (ctx_wword_q == ctx_acc_word_q)))
           else $error("nbr_store: context word %0d read while its write is pending", ctx_acc_word_q);
         assert (!((ctx_count_q == 2'd2) && ({ctx_wword_q[5:2], 1'b1, ctx_wword_q[0]} == ctx_acc_word_q)))
@@ -615,11 +620,11 @@ module nbr_store (
             else $error("nbr_store: context word %0d read while half of it is staged", ctx_acc_word_q);
         end
       end
-      assert (!(edge_high_bank && bank_wpend_q))
+      assert (!(edge_high_bank && bank_wait_q && !bank_write_now))
         else $error("nbr_store: bank write staged over a pending one");
-      assert (!(edge_high_bank && mode_wpend_q))
+      assert (!(edge_high_bank && mode_wait_q && !mode_write_now))
         else $error("nbr_store: mode write staged over a pending one");
-      assert (!(edge_high_ctx && (ctx_count_q != 2'd0)))
+      assert (!(edge_high_ctx && (ctx_count_left != 2'd0)))
         else $error("nbr_store: context write staged over a pending one");
     end
   end

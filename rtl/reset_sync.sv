@@ -9,15 +9,11 @@ module reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Synchronize assertion as well as release. With no asynchronous clear here, every clear
+  // pin downstream is driven from a flop, so its recovery and removal are timed.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_in_n;
+    second_stage <= first_stage;
   end
 
   // Hand the reset to the pin in test mode so that scan controls it

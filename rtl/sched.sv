@@ -119,7 +119,8 @@ module sched #(
   assign span_continues = active_q && !span_last;
   assign first_step = active_q && (epoch_q == 5'd0) && (step_q == 4'd0);
 
-  // Start a pair five cycles after its last beat, or when the previous span ends
+  // Start a pair five cycles after its last beat, or when the previous span ends. Its first
+  // reads go out a cycle before the start is known, whenever its last beat may come.
   assign start = !span_continues && (pair_waiting || pair_closing);
   assign start_early = !span_continues && (pair_waiting || pair_may_close);
 
@@ -263,7 +264,7 @@ module sched #(
   assign mode_read_column = view_column;
   assign read_mb = next_mb;
 
-  // A read issued ahead of a start that did not come is dropped before its load
+  // A read issued ahead of a start that did not come leaves its memory to a write
   assign read_live = active_q;
 
   // Set up the macroblock after the first reads, start the block in step 4

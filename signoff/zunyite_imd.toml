@@ -68,7 +68,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through a two-stage reset_sync on the clock they reset"
+reason = "each reset pin passes a two-stage reset_sync on the clock it resets, for assertion as well as release"
 
 [[allow]]
 what = "constant_output"

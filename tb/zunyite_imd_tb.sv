@@ -129,6 +129,7 @@ module zunyite_imd_tb;
   string test_name = "workload";
   string case_name = "";
   string second_case = "";
+  string then_case = "";
   int gap_percent = 0;
   logic verbose = 1'b0;
   int seed = 1;
@@ -142,6 +143,7 @@ module zunyite_imd_tb;
   real quarter_ns = 1.875;
   int errors = 0;
   int coef_mismatches = 0;
+  int shared_contexts = 0;
   int recon_mismatches = 0;
   logic finished = 1'b0;
   logic judge = 1'b0;
@@ -167,6 +169,11 @@ module zunyite_imd_tb;
   logic [31:0] expected_mb_count = 32'h0;
   logic [31:0] expected_framing = 32'h0;
   logic [31:0] expected_config = 32'h0;
+
+  // counts of the cases run before this one, since the counters carry on from case to case
+  logic [31:0] earlier_mb_count = 32'h0;
+  logic [31:0] earlier_framing = 32'h0;
+  logic [31:0] earlier_config = 32'h0;
 
   // derived per beat, block and pair
   logic beat_is_descriptor [0:IN_LINES-1];
@@ -220,6 +227,18 @@ module zunyite_imd_tb;
   // AXI bookkeeping
   int write_present_cycle = 0;
 
+  // times of the last rising edges, for the checks that outputs move only on them
+  realtime clk_rise_time = 0.0;
+  realtime axi_rise_time = 0.0;
+
+  // synchronized resets as the rules place them, 1 while the domain is in reset
+  logic core_first_stage = 1'b0;
+  logic core_second_stage = 1'b0;
+  logic axi_first_stage = 1'b0;
+  logic axi_second_stage = 1'b0;
+  wire core_in_reset = test_mode ? !rst_n : !core_second_stage;
+  wire axi_in_reset = test_mode ? !axi_rst_n : !axi_second_stage;
+
   // clocks: axi_clk rises with every second clk edge, set in the same step to avoid a derived-clock race
   initial begin : clocks
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -228,6 +247,9 @@ module zunyite_imd_tb;
     quarter_ns = period_ns / 4.0;
     #(half_ns);
     forever begin
+      clk_rise_time = $realtime;
+      if (!axi_clk)
+        axi_rise_time = $realtime;
       clk = 1'b1;
       axi_clk = !axi_clk;
       cycle = cycle + 1;
@@ -238,6 +260,17 @@ module zunyite_imd_tb;
       sample_tick = 1'b1;
       #(quarter_ns);
     end
+  end
+
+  // Each domain enters and leaves reset at the second edge of its own clock after its pin moves.
+  always @(posedge clk) begin
+    core_first_stage <= rst_n;
+    core_second_stage <= core_first_stage;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_first_stage <= axi_rst_n;
+    axi_second_stage <= axi_first_stage;
   end
 
   // Inputs change at the falling edge of clk and everything is sampled a quarter period later.
@@ -270,6 +303,8 @@ module zunyite_imd_tb;
     finished = 1'b1;
     $display("run %s: %0d errors in %0d cycles, %0d coefficient and %0d reconstructed beats differ from the vectors",
              test_name, errors, cycle, coef_mismatches, recon_mismatches);
+    if (shared_contexts > 0)
+      $display("ERROR %0d blocks of B had the context of A", shared_contexts);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -294,6 +329,13 @@ module zunyite_imd_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endtask
 
+  // Failures that end a wait are printed whatever came before them.
+  task automatic fail_always(input string message);
+    errors = errors + 1;
+    if (!finished)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
   task automatic note(input string message);
     if (!finished)
       $display("[cycle %0d] %s", cycle, message);
@@ -311,6 +353,26 @@ module zunyite_imd_tb;
         $display("stopping after %0d errors", errors);
         finish_run();
       end
+    end
+  end
+
+  // Outputs move only on a rising edge of their own clock, since all of them are registered.
+  initial begin : core_output_edges
+    forever begin
+      @(pix_in_ready or coef_out_valid or coef_out_data or coef_out_mode or coef_out_coded or coef_out_context or coef_out_block or coef_out_row
+        or recon_out_valid or recon_out_data or recon_out_context or recon_out_block or recon_out_row);
+      if (judge && !test_mode && $realtime != clk_rise_time)
+        fail($sformatf("an output of the clk domain moved at %0.3f ns, %0.3f ns after the last clk edge (pix_in_ready %0d, valid %0d %0d)",
+                       $realtime, $realtime - clk_rise_time, pix_in_ready, coef_out_valid, recon_out_valid));
+    end
+  end
+
+  initial begin : axi_output_edges
+    forever begin
+      @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid or s_axi_rdata or s_axi_rresp);
+      if (judge && !test_mode && $realtime != axi_rise_time)
+        fail($sformatf("an AXI output moved at %0.3f ns, %0.3f ns after the last axi_clk edge (awready %0d bvalid %0d arready %0d rvalid %0d)",
+                       $realtime, $realtime - axi_rise_time, s_axi_awready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
     end
   end
 
@@ -471,6 +533,9 @@ module zunyite_imd_tb;
       end
       if (coef_total != coef_count || recon_total != recon_count)
         fail($sformatf("%s.pairs.hex: pairs hold %0d coefficient and %0d reconstructed beats, the files %0d and %0d", name, coef_total, recon_total, coef_count, recon_count));
+      for (int p = 0; p < pair_count; p++)
+        if (pair_macroblocks[p] == 2 && 4 * pair_first_block[p] + 4 < coef_count && coef_mem[4 * pair_first_block[p]][91:88] == coef_mem[4 * pair_first_block[p] + 4][91:88])
+          fail($sformatf("%s: pair %0d holds two macroblocks of context %0d", name, p, coef_mem[4 * pair_first_block[p]][91:88]));
       for (int i = 0; i < coef_count && i < recon_count; i += 4)
         if (coef_mem[i][91:84] != recon_mem[i][43:36])
           fail($sformatf("%s: block %0d is context %0d block %0d in the coefficient file but context %0d block %0d in the reconstruction file", name, i / 4, coef_mem[i][91:88], coef_mem[i][87:84], recon_mem[i][43:40], recon_mem[i][39:36]));
@@ -739,6 +804,24 @@ module zunyite_imd_tb;
                      core_running ? "running" : "stopped", cycle >= window_reopen_cycle ? "open" : "closed", window_reopen_cycle));
   endtask
 
+  // Block k of A and block k of B leave in neighboring slots, so two row 0 beats of one block
+  // index one slot apart belong to one pair, whose macroblocks never share a context.
+  int row0_cycle = -1000;
+  logic [3:0] row0_block = 4'h0;
+  logic [3:0] row0_context = 4'h0;
+
+  task automatic check_pair_contexts;
+    if (coef_out_row != 2'd0)
+      return;
+    if (cycle - row0_cycle == slot_cycles && coef_out_block == row0_block && coef_out_context == row0_context) begin
+      shared_contexts++;
+      fail($sformatf("A and B of one pair are both context %0d (block %0d in cycles %0d and %0d)", coef_out_context, coef_out_block, row0_cycle, cycle));
+    end
+    row0_cycle = cycle;
+    row0_block = coef_out_block;
+    row0_context = coef_out_context;
+  endtask
+
   // Every field other than valid holds its value from the last beat.
   task automatic check_hold;
     logic [77:0] coef_fields;
@@ -765,11 +848,11 @@ module zunyite_imd_tb;
     forever begin
       next_sample();
       if (judge) begin
-        if (!rst_n) begin
+        if (core_in_reset) begin
           if (coef_out_valid || recon_out_valid)
-            fail($sformatf("coef_out_valid %0d recon_out_valid %0d while rst_n is asserted", coef_out_valid, recon_out_valid));
+            fail($sformatf("coef_out_valid %0d recon_out_valid %0d while the clk domain is in reset", coef_out_valid, recon_out_valid));
           if (pix_in_ready)
-            fail("pix_in_ready is 1 while rst_n is asserted");
+            fail("pix_in_ready is 1 while the clk domain is in reset");
           core_running = 1'b0;
           command_pending = 1'b0;
           window_reopen_cycle = 0;
@@ -781,6 +864,8 @@ module zunyite_imd_tb;
           check_ready();
           check_hold();
           if (coef_out_valid)
+            check_pair_contexts();
+          if (coef_out_valid)
             check_coef();
           if (recon_out_valid)
             check_recon();
@@ -791,62 +876,80 @@ module zunyite_imd_tb;
 
   // AXI4-Lite monitor. It samples once per axi_clk cycle, in the cycle's second clk cycle,
   // where the inputs for the coming edge are already driven. Every output is judged against
-  // the handshake rules and a copy of the CONTEXT registers.
+  // the handshake rules and a copy of the CONTEXT registers. A write is taken at the edge
+  // that raises awready, so its handshake completes one edge later and bvalid rises at the
+  // edge after that.
 
   function automatic logic [1:0] write_answer(input logic [11:0] address);
     return (address == ADDR_CONTROL || (address[11:6] == 6'b000100 && address[1:0] == 2'b00)) ? OKAY : SLVERR;
   endfunction
 
+  // core_reset_seen as the register file keeps it, 1 after the edge just passed
+  logic seen_model = 1'b1;
+  int slverr_writes = 0;
+  int slverr_reads = 0;
+
   initial begin : axi_monitor
-    int live;
     logic [31:0] shadow [0:15];
     logic [31:0] byte_mask;
     logic [3:0] index;
     logic aw_valid_q, w_valid_q, awready_q, bvalid_q, bready_q;
     logic ar_valid_q, arready_q, rvalid_q, rready_q;
-    logic [11:0] awaddr_q, araddr_q;
+    logic [11:0] awaddr_q, araddr_q, pending_address;
     logic [31:0] wdata_q, rdata_q;
     logic [3:0] wstrb_q;
     logic [1:0] bresp_q, rresp_q;
+    logic write_done, read_done, write_pending, seen_before;
+    logic axi_reset_q, core_reset_q, held;
     logic want_awready, want_bvalid, want_arready, want_rvalid;
     logic [1:0] want_bresp, want_rresp;
     logic [31:0] want_rdata, rdata_mask;
-    live = 0;
     for (int c = 0; c < 16; c++)
       shadow[c] = 32'h0;
     {aw_valid_q, w_valid_q, awready_q, bvalid_q, bready_q, ar_valid_q, arready_q, rvalid_q, rready_q} = '0;
-    {awaddr_q, araddr_q, wdata_q, rdata_q, wstrb_q, bresp_q, rresp_q} = '0;
+    {awaddr_q, araddr_q, pending_address, wdata_q, rdata_q, wstrb_q, bresp_q, rresp_q} = '0;
+    {write_pending, axi_reset_q, core_reset_q} = 3'b111;
     forever begin
       next_sample();
       if (axi_clk != 1'b0)
         continue;
 
-      // the register file is in reset until two edges after the release, unless test_mode bypasses it
-      if (!axi_rst_n)
-        live = 0;
-      else if (live < 4)
-        live++;
+      // The register file is held through the edge that releases its reset. core_reset_seen is
+      // set with it and otherwise samples the clk domain's reset of the cycle before the edge.
+      held = axi_in_reset || axi_reset_q;
+      seen_before = seen_model;
+      seen_model = held || core_reset_q;
 
-      if (live < (test_mode ? 2 : 4)) begin
-        for (int c = 0; c < 16; c++)
-          shadow[c] = axi_rst_n ? shadow[c] : 32'h0;
+      // handshakes completed at the edge just passed
+      write_done = awready_q && aw_valid_q && w_valid_q;
+      read_done = arready_q && ar_valid_q;
+
+      if (held) begin
         want_awready = 1'b0;
         want_bvalid = 1'b0;
         want_arready = 1'b0;
         want_rvalid = 1'b0;
+        write_pending = 1'b0;
       end else begin
-        want_awready = aw_valid_q && w_valid_q && !awready_q && !bvalid_q;
-        want_bvalid = (awready_q && aw_valid_q && w_valid_q) || (bvalid_q && !bready_q);
-        want_arready = ar_valid_q && !arready_q && !rvalid_q;
-        want_rvalid = (arready_q && ar_valid_q) || (rvalid_q && !rready_q);
+        want_awready = aw_valid_q && w_valid_q && !awready_q && !bvalid_q && !write_pending && !seen_model;
+        want_bvalid = write_pending || (bvalid_q && !bready_q);
+        want_arready = ar_valid_q && !arready_q && !rvalid_q && !seen_model;
+        want_rvalid = read_done || (rvalid_q && !rready_q);
       end
-      want_bresp = (awready_q && aw_valid_q && w_valid_q) ? write_answer(awaddr_q) : bresp_q;
+
+      // A response due while the clk domain is seen in reset is SLVERR, since a CONTROL
+      // command would act at the clk edge between the handshake and the response.
+      want_bresp = bresp_q;
+      if (write_pending)
+        want_bresp = (write_answer(pending_address) == SLVERR || seen_before || seen_model) ? SLVERR : OKAY;
+      if (write_pending && want_bresp == SLVERR && write_answer(pending_address) == OKAY)
+        slverr_writes++;
+
+      // answer of a read whose handshake just completed, from the registers before that edge's write
       want_rresp = rresp_q;
       want_rdata = rdata_q;
       rdata_mask = 32'hFFFF_FFFF;
-
-      // answer of a read taken in the previous cycle, from the registers before that cycle's write
-      if (arready_q && ar_valid_q) begin
+      if (read_done) begin
         want_rresp = OKAY;
         want_rdata = 32'h0;
         rdata_mask = 32'h0;
@@ -865,37 +968,53 @@ module zunyite_imd_tb;
         end else begin
           want_rresp = SLVERR;
         end
+        if (seen_model) begin
+          want_rresp = SLVERR;
+          slverr_reads++;
+        end
+        if (want_rresp == SLVERR) begin
+          want_rdata = 32'h0;
+          rdata_mask = 32'hFFFF_FFFF;
+        end
       end
 
-      // update the CONTEXT copy with the write taken in the previous cycle
-      if (awready_q && aw_valid_q && w_valid_q && write_answer(awaddr_q) == OKAY && awaddr_q != ADDR_CONTROL) begin
+      // update the CONTEXT copy with the write just completed, whatever its answer
+      if (write_done && write_answer(awaddr_q) == OKAY && awaddr_q != ADDR_CONTROL) begin
         index = awaddr_q[5:2];
         byte_mask = {{8{wstrb_q[3]}}, {8{wstrb_q[2]}}, {8{wstrb_q[1]}}, {8{wstrb_q[0]}}};
         shadow[index] = ((shadow[index] & ~byte_mask) | (wdata_q & byte_mask)) & CONTEXT_BITS;
       end
+      if (axi_in_reset)
+        for (int c = 0; c < 16; c++)
+          shadow[c] = 32'h0;
 
       if (judge) begin
         if (s_axi_awready != want_awready || s_axi_wready != want_awready)
-          fail($sformatf("AXI monitor: awready %0d wready %0d, expected %0d", s_axi_awready, s_axi_wready, want_awready));
+          fail($sformatf("AXI monitor: awready %0d wready %0d, expected %0d (core_reset_seen %0d)", s_axi_awready, s_axi_wready, want_awready, seen_model));
         if (s_axi_bvalid != want_bvalid)
           fail($sformatf("AXI monitor: bvalid %0d, expected %0d", s_axi_bvalid, want_bvalid));
         else if (s_axi_bvalid && s_axi_bresp != want_bresp)
-          fail($sformatf("AXI monitor: bresp %0d, expected %0d", s_axi_bresp, want_bresp));
+          fail($sformatf("AXI monitor: bresp %0d, expected %0d (core_reset_seen %0d after the handshake, %0d now)", s_axi_bresp, want_bresp, seen_before, seen_model));
         if (s_axi_arready != want_arready)
-          fail($sformatf("AXI monitor: arready %0d, expected %0d", s_axi_arready, want_arready));
+          fail($sformatf("AXI monitor: arready %0d, expected %0d (core_reset_seen %0d)", s_axi_arready, want_arready, seen_model));
         if (s_axi_rvalid != want_rvalid)
           fail($sformatf("AXI monitor: rvalid %0d, expected %0d", s_axi_rvalid, want_rvalid));
         else if (s_axi_rvalid && (s_axi_rresp != want_rresp || (s_axi_rdata & rdata_mask) != (want_rdata & rdata_mask)))
-          fail($sformatf("AXI monitor: rresp %0d rdata %h, expected %0d and %h (mask %h)", s_axi_rresp, s_axi_rdata, want_rresp, want_rdata, rdata_mask));
+          fail($sformatf("AXI monitor: rresp %0d rdata %h, expected %0d and %h (mask %h, core_reset_seen %0d)", s_axi_rresp, s_axi_rdata, want_rresp, want_rdata, rdata_mask, seen_model));
       end
 
-      // a CONTROL write taken now reaches the core in the second clk cycle from here
-      if (s_axi_awready && s_axi_awvalid && s_axi_wvalid && s_axi_awaddr == ADDR_CONTROL && s_axi_wstrb[0] && rst_n) begin
+      // a CONTROL write whose handshake completes at the coming edge reaches the core in the second clk cycle from here
+      if (s_axi_awready && s_axi_awvalid && s_axi_wvalid && s_axi_awaddr == ADDR_CONTROL && s_axi_wstrb[0] && !core_in_reset) begin
         command_pending = 1'b1;
         command_run = s_axi_wdata[0];
         command_cycle = cycle;
       end
 
+      write_pending = write_done && !held;
+      if (write_done)
+        pending_address = awaddr_q;
+      axi_reset_q = axi_in_reset;
+      core_reset_q = core_in_reset;
       {aw_valid_q, w_valid_q, awready_q, bvalid_q, bready_q} = {s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_bvalid, s_axi_bready};
       {ar_valid_q, arready_q, rvalid_q, rready_q} = {s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready};
       {awaddr_q, wdata_q, wstrb_q, bresp_q} = {s_axi_awaddr, s_axi_wdata, s_axi_wstrb, s_axi_bresp};
@@ -979,8 +1098,12 @@ module zunyite_imd_tb;
         next_sample();
         if (s_axi_awready || s_axi_wready)
           fail($sformatf("%s: awready %0d wready %0d for more than one cycle", write_what, s_axi_awready, s_axi_wready));
+        if (s_axi_bvalid)
+          fail($sformatf("%s: bvalid raised in the cycle after the write was taken, expected one cycle later", write_what));
+        next_axi_drive();
+        next_sample();
         if (!s_axi_bvalid)
-          fail($sformatf("%s: bvalid not raised in the cycle after the write was taken", write_what));
+          fail($sformatf("%s: bvalid not raised in the second cycle after the write was taken", write_what));
         else if (s_axi_bresp != write_response)
           fail($sformatf("%s: write to %h answered %0d, expected %0d", write_what, write_address, s_axi_bresp, write_response));
         next_axi_drive();
@@ -1065,20 +1188,35 @@ module zunyite_imd_tb;
   endtask
 
   task automatic check_counters(input int extra_config, input string what);
+    logic [31:0] mb_count;
+    logic [31:0] framing_errors;
     logic [31:0] config_errors;
-    config_errors = expected_config + 32'(extra_config);
-    read_expect(ADDR_MB_COUNT, expected_mb_count, 32'hFFFF_FFFF, OKAY, {what, ": MB_COUNT"});
-    read_expect(ADDR_FRAMING, expected_framing, 32'hFFFF_FFFF, OKAY, {what, ": FRAMING_ERRORS"});
+    mb_count = earlier_mb_count + expected_mb_count;
+    framing_errors = earlier_framing + expected_framing;
+    config_errors = earlier_config + expected_config + 32'(extra_config);
+    read_expect(ADDR_MB_COUNT, mb_count, 32'hFFFF_FFFF, OKAY, {what, ": MB_COUNT"});
+    read_expect(ADDR_FRAMING, framing_errors, 32'hFFFF_FFFF, OKAY, {what, ": FRAMING_ERRORS"});
     read_expect(ADDR_CONFIG, config_errors, 32'hFFFF_FFFF, OKAY, {what, ": CONFIG_ERRORS"});
-    read_expect(ADDR_STATUS, {29'h0, config_errors != 0, expected_framing != 0, 1'b0}, 32'hFFFF_FFFF, OKAY, {what, ": STATUS"});
+    read_expect(ADDR_STATUS, {29'h0, config_errors != 0, framing_errors != 0, 1'b0}, 32'hFFFF_FFFF, OKAY, {what, ": STATUS"});
   endtask
 
+  // The last pair starts at most one pair period after the last beat, since the pair before it
+  // started before that beat, so every output is out one pair and one block later.
   task automatic wait_case_done(input int stall_limit);
+    int drain_limit;
+    int last_beat_cycle;
+    drain_limit = START_DELAY + pair_cycles + 31 * slot_cycles + recon_delay + 3;
     last_progress = cycle;
     while (!(src_ptr == in_count && coef_ptr == coef_count && recon_ptr == recon_count)) begin
       next_sample();
+      last_beat_cycle = in_count > 0 ? accept_cycle[in_count-1] : -1;
+      if (src_ptr == in_count && last_beat_cycle >= 0 && cycle - last_beat_cycle > drain_limit) begin
+        fail_always($sformatf("case %s: %0d of %0d coefficient and %0d of %0d reconstructed beats %0d cycles after the last beat (cycle %0d), limit %0d",
+                       loaded_case, coef_ptr, coef_count, recon_ptr, recon_count, cycle - last_beat_cycle, last_beat_cycle, drain_limit));
+        return;
+      end
       if (cycle - last_progress > stall_limit) begin
-        fail($sformatf("case %s stalled: %0d of %0d beats accepted, %0d of %0d coefficient and %0d of %0d reconstructed beats",
+        fail_always($sformatf("case %s stalled: %0d of %0d beats accepted, %0d of %0d coefficient and %0d of %0d reconstructed beats",
                        loaded_case, src_ptr, in_count, coef_ptr, coef_count, recon_ptr, recon_count));
         return;
       end
@@ -1116,13 +1254,83 @@ module zunyite_imd_tb;
     return (cycles + macroblocks - 1) / macroblocks;
   endfunction
 
+  // Move a reset pin a fraction of a clk period after the next rising clk edge.
+  task automatic move_reset(input logic axi_pin, input logic value, input real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    if (axi_pin)
+      axi_rst_n = value;
+    else
+      rst_n = value;
+  endtask
+
+  // First axi_clk edge at which core_reset_seen is 0 again after rst_n rises in cycle rise_cycle
+  function automatic int first_edge_after_core_reset(input int rise_cycle);
+    return (rise_cycle % 2 == 0) ? rise_cycle + 3 : rise_cycle + 4;
+  endfunction
+
+  // Present a write and a read at the next falling clk edge and follow both to their answers.
+  // Each cycle is that of the first sample that shows the signal, -1 if none did within limit.
+  task automatic follow_access(input logic [11:0] write_addr, input logic [31:0] write_value, input logic [11:0] read_addr, input int limit,
+                               output int awready_cycle, output int bvalid_cycle, output logic [1:0] bresp,
+                               output int arready_cycle, output int rvalid_cycle, output logic [1:0] rresp, output logic [31:0] rdata);
+    int start;
+    awready_cycle = -1;
+    bvalid_cycle = -1;
+    arready_cycle = -1;
+    rvalid_cycle = -1;
+    bresp = 2'b11;
+    rresp = 2'b11;
+    rdata = 32'h0;
+    @(negedge clk);
+    s_axi_awaddr = write_addr;
+    s_axi_wdata = write_value;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = read_addr;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    start = cycle;
+    while ((bvalid_cycle < 0 || rvalid_cycle < 0) && cycle - start < limit) begin
+      next_sample();
+      if (s_axi_awready && awready_cycle < 0)
+        awready_cycle = cycle;
+      if (s_axi_bvalid && bvalid_cycle < 0) begin
+        bvalid_cycle = cycle;
+        bresp = s_axi_bresp;
+      end
+      if (s_axi_arready && arready_cycle < 0)
+        arready_cycle = cycle;
+      if (s_axi_rvalid && rvalid_cycle < 0) begin
+        rvalid_cycle = cycle;
+        rresp = s_axi_rresp;
+        rdata = s_axi_rdata;
+      end
+
+      // drop each valid once its handshake edge has passed
+      @(negedge clk);
+      if (awready_cycle >= 0 && cycle >= awready_cycle + 2) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (arready_cycle >= 0 && cycle >= arready_cycle + 2)
+        s_axi_arvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  endtask
+
   // Reset and bring-up
 
   task automatic apply_resets;
     #1;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
-    next_sample();
+    repeat (3)
+      next_sample();
     judge = 1'b1;
     repeat (8)
       next_sample();
@@ -1143,26 +1351,38 @@ module zunyite_imd_tb;
 
   // Runs
 
-  task automatic run_vectors;
+  task automatic run_vectors(input string name);
     int cycles_per_mb;
-    strict = gap_percent == 0 && test_name != "errors";
-    begin_case(case_name);
+    strict = gap_percent == 0 && name != "errors";
+
+    // A later case follows the one before with the core running and no reset between them.
+    if (loaded_case == "") begin
+      begin_case(name);
+    end else begin
+      pix_enable = 1'b0;
+      load_case(name);
+      write_contexts("CONTEXT set-up");
+      pix_enable = 1'b1;
+    end
     wait_case_done(3000);
     check_counters(0, "counters");
     cycles_per_mb = cycles_per_macroblock();
     note($sformatf("cycles per macroblock %0d, worst pair latency %0d, worst reconstruction loop %0d", cycles_per_mb, worst_latency, worst_loop));
     if (worst_loop > limit_recon_loop)
       fail($sformatf("reconstruction loop %0d cycles, limit %0d", worst_loop, limit_recon_loop));
-    if (test_name == "workload") begin
+    if (name == "workload") begin
       $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
       $display("FIGURE pair_latency_cycles %0d", worst_latency);
       $display("FIGURE recon_loop_cycles %0d", worst_loop);
       if (strict && worst_latency > limit_pair_latency)
         fail($sformatf("pair latency %0d cycles, limit %0d", worst_latency, limit_pair_latency));
     end
-    if (strict && (test_name == "workload" || test_name == "b_then_a"))
+    if (strict && (name == "workload" || name == "b_then_a"))
       if (cycles_per_mb < 0 || cycles_per_mb > limit_cycles_per_mb)
         fail($sformatf("%0d cycles per macroblock between full pairs, limit %0d", cycles_per_mb, limit_cycles_per_mb));
+    earlier_mb_count += expected_mb_count;
+    earlier_framing += expected_framing;
+    earlier_config += expected_config;
   endtask
 
   task automatic run_axi;
@@ -1258,6 +1478,12 @@ module zunyite_imd_tb;
     next_axi_drive();
     s_axi_awaddr = ADDR_CONTEXT + 12'h01C;
     s_axi_wdata = 32'h8007_0007;
+    next_sample();
+    if (s_axi_bvalid)
+      fail("write with bready low: bvalid raised in the cycle after the write was taken");
+    if (s_axi_awready || s_axi_wready)
+      fail("a second write was taken while the first response was due");
+    next_axi_drive();
     repeat (4) begin
       next_sample();
       if (!s_axi_bvalid || s_axi_bresp != OKAY)
@@ -1278,6 +1504,10 @@ module zunyite_imd_tb;
     if (!taken) begin
       fail("the second write was not taken within 3 cycles of the first response");
     end else begin
+      next_sample();
+      if (s_axi_bvalid)
+        fail("second write: bvalid raised in the cycle after the write was taken");
+      next_axi_drive();
       next_sample();
       if (!s_axi_bvalid || s_axi_bresp != OKAY)
         fail($sformatf("second write: bvalid %0d bresp %0d, expected 1 and OKAY", s_axi_bvalid, s_axi_bresp));
@@ -1348,8 +1578,12 @@ module zunyite_imd_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     next_sample();
+    if (s_axi_bvalid)
+      fail("write with late data: bvalid raised in the cycle after the write was taken");
+    next_axi_drive();
+    next_sample();
     if (!s_axi_bvalid || s_axi_bresp != OKAY)
-      fail("write with late data: no OKAY response");
+      fail("write with late data: no OKAY response in the second cycle after the write was taken");
     repeat (2)
       next_axi_drive();
     read_expect(ADDR_CONTEXT + 12'h020, 32'h8008_0008, 32'hFFFF_FFFF, OKAY, "CONTEXT[8] written with late data");
@@ -1483,6 +1717,16 @@ module zunyite_imd_tb;
     logic [15:0] used_second;
     logic [31:0] data;
     logic [1:0] response;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    int fall_cycle;
+    int rise_cycle;
+    int expected_cycle;
+    int first_context;
+    int awready_cycle;
+    int bvalid_cycle;
+    int arready_cycle;
+    int rvalid_cycle;
 
     // first case, abandoned in mid-pair
     strict = 1'b1;
@@ -1494,32 +1738,59 @@ module zunyite_imd_tb;
       if (beat_is_descriptor[i])
         used_first[in_mem[i][3:0]] = 1'b1;
     axi_read(ADDR_MB_COUNT, data, response, "MB_COUNT before core reset");
-    note($sformatf("rst_n asserted at coefficient beat %0d of %0d, MB_COUNT %0d", coef_ptr, coef_count, data));
-    next_drive();
-    rst_n = 1'b0;
+
+    // drop rst_n between edges while a block leaves; beats keep coming until the domain enters reset
+    while (!(coef_out_valid && coef_out_row == 2'd0))
+      next_sample();
     pix_enable = 1'b0;
+    move_reset(1'b0, 1'b0, 0.04);
+    fall_cycle = cycle;
+    note($sformatf("rst_n asserted after edge %0d at coefficient beat %0d of %0d, MB_COUNT %0d", fall_cycle, coef_ptr, coef_count, data));
+    while (!core_in_reset)
+      next_sample();
+    if (cycle != fall_cycle + 2)
+      fail($sformatf("clk domain entered reset in cycle %0d, expected %0d", cycle, fall_cycle + 2));
     outputs_open = 1'b0;
     expect_stopped = 1'b1;
-
-    // registers during the core reset
-    read_expect(ADDR_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL.run during core reset");
-    read_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS during core reset");
-    read_expect(ADDR_MB_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, "MB_COUNT during core reset");
-    read_expect(ADDR_FRAMING, 32'h0, 32'hFFFF_FFFF, OKAY, "FRAMING_ERRORS during core reset");
-    read_expect(ADDR_CONFIG, 32'h0, 32'hFFFF_FFFF, OKAY, "CONFIG_ERRORS during core reset");
-    axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run during core reset");
     load_case(second_case);
-    write_contexts("CONTEXT set-up during core reset");
+    first_context = 0;
+    for (int c = 15; c >= 0; c--)
+      if (cfg_value[c][31])
+        first_context = c;
     used_second = 16'h0;
     for (int i = 0; i < in_count; i++)
       if (beat_is_descriptor[i])
         used_second[in_mem[i][3:0]] = 1'b1;
 
-    // release: the core stays stopped since the run command was lost
+    // hold a read and a write through the reset; both wait for the first cycle after it
+    repeat (6)
+      next_sample();
+    fork
+      follow_access(ADDR_CONTEXT + 12'(4 * first_context), cfg_value[first_context], ADDR_CONTROL, 80,
+                    awready_cycle, bvalid_cycle, bresp, arready_cycle, rvalid_cycle, rresp, data);
+      begin
+        repeat (12)
+          next_sample();
+        move_reset(1'b0, 1'b1, 0.37);
+        rise_cycle = cycle;
+      end
+    join
+    release_cycle = rise_cycle;
+    expected_cycle = first_edge_after_core_reset(rise_cycle);
+    note($sformatf("rst_n released after edge %0d: write ready in cycle %0d, read ready in cycle %0d, expected %0d",
+                   rise_cycle, awready_cycle, arready_cycle, expected_cycle));
+    if (awready_cycle != expected_cycle || arready_cycle != expected_cycle)
+      fail($sformatf("access held through the core reset: awready in cycle %0d, arready in %0d, expected both in %0d (rst_n released after edge %0d)",
+                     awready_cycle, arready_cycle, expected_cycle, rise_cycle));
+    if (bvalid_cycle != awready_cycle + 4 || bresp != OKAY)
+      fail($sformatf("write after the core reset: bvalid in cycle %0d with %0d, expected cycle %0d and OKAY", bvalid_cycle, bresp, awready_cycle + 4));
+    if (rvalid_cycle != arready_cycle + 2 || rresp != OKAY || data[0] != 1'b0)
+      fail($sformatf("read of CONTROL after the core reset: rvalid in cycle %0d with %0d and %h, expected cycle %0d, OKAY and run 0",
+                     rvalid_cycle, rresp, data, arready_cycle + 2));
+
+    // the core stays stopped until run is written
     pix_enable = 1'b1;
-    next_drive();
-    rst_n = 1'b1;
-    release_cycle = cycle;
+    write_contexts("CONTEXT set-up after core reset");
     repeat (40)
       next_sample();
     read_expect(ADDR_CONTROL, 32'h0, 32'h1, OKAY, "CONTROL.run after core reset");
@@ -1555,12 +1826,16 @@ module zunyite_imd_tb;
         next_sample();
     end
     check_counters(1, "counters of the second case");
+
+    // rst_n around AXI accesses
+    run_reset_sweep();
   endtask
 
   task automatic run_axi_reset;
     int target;
     int start;
     int first_context;
+    int fall_cycle;
     logic [31:0] data;
     logic [1:0] response;
 
@@ -1594,11 +1869,17 @@ module zunyite_imd_tb;
     next_axi_drive();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
+    next_axi_drive();
     next_sample();
     if (!s_axi_bvalid)
       fail("write before axi_rst_n: bvalid not raised");
-    next_axi_drive();
-    axi_rst_n = 1'b0;
+
+    // drop axi_rst_n between edges; the response stays up until the domain enters reset
+    move_reset(1'b1, 1'b0, 0.04);
+    fall_cycle = cycle;
+    while (!axi_in_reset)
+      next_sample();
+    note($sformatf("axi_rst_n asserted after edge %0d, axi_clk domain in reset from edge %0d", fall_cycle, cycle));
     s_axi_bready = 1'b1;
     repeat (8) begin
       next_sample();
@@ -1629,6 +1910,196 @@ module zunyite_imd_tb;
     hold_first = 16'h0;
     wait_case_done(3000);
     check_counters(0, "counters");
+    earlier_mb_count += expected_mb_count;
+    earlier_framing += expected_framing;
+    earlier_config += expected_config;
+
+    // working copies loaded around axi_rst_n
+    run_copy_loads();
+  endtask
+
+  // Release axi_rst_n after at least four clk cycles and wait until the register file takes transfers.
+  task automatic release_axi_reset;
+    repeat (8)
+      next_sample();
+    next_axi_drive();
+    axi_rst_n = 1'b1;
+    while (axi_in_reset || seen_model)
+      next_sample();
+    repeat (2)
+      next_axi_drive();
+  endtask
+
+  // The core's own synchronizer of axi_rst_n asserts at the second clk edge after the pin falls, so
+  // a copy loaded at that edge is still enabled and one loaded at the third edge is disabled.
+  task automatic run_copy_loads;
+    int fall_cycle;
+    int start;
+    int copy_context;
+    int descriptor_beat;
+
+    // bench macroblock whose first descriptor is taken at the third edge, dropped as a descriptor error
+    note("first descriptor taken at the third clk edge after axi_rst_n falls");
+    axi_write(ADDR_CONTEXT + 12'h03C, 32'h8004_0000, 4'hF, OKAY, "CONTEXT[15] for the bench macroblock");
+    if (!pix_in_ready || pix_in_valid)
+      fail($sformatf("pixel port not idle before the copy loads: pix_in_ready %0d pix_in_valid %0d", pix_in_ready, pix_in_valid));
+    move_reset(1'b1, 1'b0, 0.04);
+    fall_cycle = cycle;
+    next_sample();
+    next_sample();
+    descriptor_beat = own_count;
+    push_macroblock(descriptor(15, 0, 26, 4'h0, 1'b1, 1'b1), 63, 64);
+    send_own_beats("macroblock around axi_rst_n");
+    if (own_accept[descriptor_beat] != fall_cycle + 2)
+      fail($sformatf("bench descriptor taken at the edge after cycle %0d, expected after %0d (axi_rst_n fell after edge %0d)",
+                     own_accept[descriptor_beat], fall_cycle + 2, fall_cycle));
+    release_axi_reset();
+
+    // case whose first descriptor is taken at the second edge and must run as the vectors say
+    note($sformatf("first descriptor of case %s taken at the second clk edge after axi_rst_n falls", second_case));
+    pix_enable = 1'b0;
+    load_case(second_case);
+    write_contexts("CONTEXT set-up");
+    copy_context = int'(in_mem[0][3:0]);
+    stop_at = 0;
+    pix_enable = 1'b1;
+    start = cycle;
+    do
+      next_sample();
+    while (!(pix_in_ready && !pix_in_valid) && cycle - start < 3000);
+    if (!pix_in_ready) begin
+      fail("pix_in_ready did not rise for the first descriptor of the second case");
+      finish_run();
+    end
+    move_reset(1'b1, 1'b0, 0.04);
+    fall_cycle = cycle;
+    next_sample();
+    stop_at = -1;
+    wait_progress(0, 1, "first descriptor around axi_rst_n");
+    hold_first[copy_context] = 1'b1;
+    if (accept_cycle[0] != fall_cycle + 1)
+      fail($sformatf("first descriptor of %s taken at the edge after cycle %0d, expected after %0d (axi_rst_n fell after edge %0d)",
+                     second_case, accept_cycle[0], fall_cycle + 1, fall_cycle));
+    release_axi_reset();
+    write_contexts("CONTEXT set-up after axi_rst_n");
+    hold_first[copy_context] = 1'b0;
+    wait_case_done(3000);
+    check_counters(1, "counters after both copy loads");
+  endtask
+
+  // Judge one access of the reset sweep against the cycles that the rules give.
+  task automatic expect_access(input string what, input int ready_cycle, input logic [1:0] write_answer, input logic [1:0] read_answer,
+                               input int awready_cycle, input int bvalid_cycle, input logic [1:0] bresp,
+                               input int arready_cycle, input int rvalid_cycle, input logic [1:0] rresp, input logic [31:0] rdata);
+    logic [31:0] want_rdata;
+    want_rdata = read_answer == OKAY ? ID_VALUE : 32'h0;
+    if (awready_cycle != ready_cycle || bvalid_cycle != ready_cycle + 4 || bresp != write_answer)
+      fail($sformatf("%s: awready in cycle %0d, bvalid in %0d with %0d, expected %0d, %0d and %0d",
+                     what, awready_cycle, bvalid_cycle, bresp, ready_cycle, ready_cycle + 4, write_answer));
+    if (arready_cycle != ready_cycle || rvalid_cycle != ready_cycle + 2 || rresp != read_answer || rdata != want_rdata)
+      fail($sformatf("%s: arready in cycle %0d, rvalid in %0d with %0d and %h, expected %0d, %0d, %0d and %h",
+                     what, arready_cycle, rvalid_cycle, rresp, rdata, ready_cycle, ready_cycle + 2, read_answer, want_rdata));
+  endtask
+
+  task automatic run_reset_sweep;
+    real fractions [0:2] = '{0.04, 0.37, 0.96};
+    int edge_x;
+    int offset;
+    int fall_cycle;
+    int rise_cycle;
+    int core_edge;
+    int ready_cycle;
+    int awready_cycle;
+    int bvalid_cycle;
+    int arready_cycle;
+    int rvalid_cycle;
+    int write_hits [0:1];
+    int read_hits [0:1];
+    logic control;
+    logic taken;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [1:0] write_answer;
+    logic [1:0] read_answer;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [11:0] address;
+    string what;
+
+    write_hits = '{0, 0};
+    read_hits = '{0, 0};
+
+    // Stop the core first, since the sweep may follow a case that left it running.
+    axi_write(ADDR_CONTROL, 32'h0, 4'h1, OKAY, "stop ahead of the sweep");
+    for (int step = 0; step < 18; step++) begin
+      offset = step / 2 - 4;
+      control = step % 2 == 0;
+      address = control ? ADDR_CONTROL : ADDR_CONTEXT + 12'(4 * (step % 16));
+      value = control ? 32'h1 : {1'b1, 7'h0, 8'(step + 1), 6'h0, 10'(37 * step)};
+
+      // Start the core ahead of a CONTEXT step, so that pix_in_ready shows the edge at which the
+      // clk domain enters reset. A CONTROL step starts from a stopped core to show a lost command.
+      if (!control)
+        axi_write(ADDR_CONTROL, 32'h1, 4'h1, OKAY, "run ahead of the reset");
+
+      // present the access ahead of axi_clk edge edge_x, drop rst_n after clk edge edge_x + offset
+      next_sample();
+      while (axi_clk != 1'b1)
+        next_sample();
+      edge_x = cycle + 6;
+      fork
+        begin
+          while (cycle < edge_x - 2)
+            next_sample();
+          follow_access(address, value, ADDR_ID, 80, awready_cycle, bvalid_cycle, bresp, arready_cycle, rvalid_cycle, rresp, rdata);
+        end
+        begin
+          while (cycle < edge_x + offset - 1)
+            next_sample();
+          #(period_ns * (0.25 + fractions[step % 3]));
+          rst_n = 1'b0;
+          fall_cycle = cycle;
+          while (cycle < fall_cycle + 7)
+            next_sample();
+          #(period_ns * (0.25 + fractions[(step + 1) % 3]));
+          rst_n = 1'b1;
+          rise_cycle = cycle;
+        end
+      join
+
+      // The core enters reset at the second clk edge after the fall. An access is taken at
+      // edge_x only if the edge saw the core out of reset, else in the first cycle after it.
+      core_edge = fall_cycle + 2;
+      taken = core_edge >= edge_x;
+      ready_cycle = taken ? edge_x : first_edge_after_core_reset(rise_cycle);
+      write_answer = (taken && core_edge <= edge_x + 3) ? SLVERR : OKAY;
+      read_answer = (taken && core_edge <= edge_x + 1) ? SLVERR : OKAY;
+      what = $sformatf("%s write ahead of edge %0d, rst_n falling after edge %0d", control ? "CONTROL" : "CONTEXT", edge_x, fall_cycle);
+      if (taken)
+        note($sformatf("%s: core in reset from edge %0d, access taken before it, write answer %0d, read answer %0d", what, core_edge, write_answer, read_answer));
+      else
+        note($sformatf("%s: core in reset from edge %0d to %0d, access held through the reset", what, core_edge, rise_cycle + 2));
+      expect_access(what, ready_cycle, write_answer, read_answer, awready_cycle, bvalid_cycle, bresp, arready_cycle, rvalid_cycle, rresp, rdata);
+      if (taken) begin
+        write_hits[write_answer == SLVERR]++;
+        read_hits[read_answer == SLVERR]++;
+      end
+
+      // an access in the first cycle after the reset ends is answered normally
+      if (taken) begin
+        follow_access(ADDR_CONTROL, 32'h0, ADDR_ID, 80, awready_cycle, bvalid_cycle, bresp, arready_cycle, rvalid_cycle, rresp, rdata);
+        expect_access({what, ", next access"}, first_edge_after_core_reset(rise_cycle), OKAY, OKAY,
+                      awready_cycle, bvalid_cycle, bresp, arready_cycle, rvalid_cycle, rresp, rdata);
+      end
+
+      // a CONTEXT write takes effect whatever its answer
+      if (!control)
+        read_expect(address, value & CONTEXT_BITS, 32'hFFFF_FFFF, OKAY, {what, ", CONTEXT read back"});
+    end
+    note($sformatf("writes answered OKAY %0d, SLVERR %0d; reads answered OKAY %0d, SLVERR %0d; monitor saw %0d SLVERR writes and %0d SLVERR reads",
+                   write_hits[0], write_hits[1], read_hits[0], read_hits[1], slverr_writes, slverr_reads));
+    if (write_hits[0] == 0 || write_hits[1] == 0 || read_hits[0] == 0 || read_hits[1] == 0)
+      fail("the sweep did not reach both answers for writes and for reads");
   endtask
 
   task automatic run_context_write;
@@ -1712,6 +2183,7 @@ module zunyite_imd_tb;
 
   // main sequence
   initial begin : main
+    logic vector_run;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("gaps=%d", gap_percent))
@@ -1748,12 +2220,23 @@ module zunyite_imd_tb;
       note($sformatf("case %s from the command line", case_name));
     if ($value$plusargs("second_case=%s", second_case))
       note($sformatf("second case %s from the command line", second_case));
-    $display("run %s: case %s, gaps %0d%%, seed %0d, test_mode %0d, %0d-cycle slots", test_name, case_name, gap_percent, seed, test_mode, slot_cycles);
+    if (!$value$plusargs("then=%s", then_case))
+      then_case = "";
+    vector_run = test_name == "workload" || test_name == "one_context" || test_name == "slices" || test_name == "b_then_a"
+                 || test_name == "qp_sweep" || test_name == "errors" || test_name == "wide_frame" || test_name == "slice_start";
+    $display("run %s: case %s%s, gaps %0d%%, seed %0d, test_mode %0d, %0d-cycle slots", test_name, case_name,
+             then_case == "" ? "" : {" then ", then_case}, gap_percent, seed, test_mode, slot_cycles);
+    if (then_case != "" && !vector_run) begin
+      fail($sformatf("+then=%s needs a run of vectors, and %s is not one", then_case, test_name));
+      finish_run();
+    end
 
     apply_resets();
-    if (test_name == "workload" || test_name == "one_context" || test_name == "slices" || test_name == "b_then_a" || test_name == "qp_sweep" || test_name == "errors")
-      run_vectors();
-    else if (test_name == "axi")
+    if (vector_run) begin
+      run_vectors(case_name);
+      if (then_case != "")
+        run_vectors(then_case);
+    end else if (test_name == "axi")
       run_axi();
     else if (test_name == "core_reset")
       run_core_reset();
@@ -1761,6 +2244,8 @@ module zunyite_imd_tb;
       run_axi_reset();
     else if (test_name == "context_write")
       run_context_write();
+    else if (test_name == "reset_sweep")
+      run_reset_sweep();
     else
       fail($sformatf("unknown test %s", test_name));
     finish_run();

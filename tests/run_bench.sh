@@ -5,12 +5,12 @@
 #   NO_BUILD=1 tests/run_bench.sh +test=qp_sweep +gaps=30 +seed=1
 #
 # The SRAM macros take the PDK's functional models and the clock gate cell the
-# model in tb/. Output goes to build/tb/.
+# model in tb/. Output goes to build/tb/, or to $BENCH_OUT.
 
 set -e
 cd "$(dirname "$0")/.."
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 mkdir -p "$out"
 
 # RTL in the order of design.json when it exists

@@ -7,6 +7,13 @@ create_clock -name axi_clk -period 15.0 -waveform {0.0 7.5} [get_ports axi_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clocks enter on separate pins that the chip keeps within 0.10 ns of each other, so the paths
+# between them carry that skew on top of the uncertainty, in both directions.
+set_clock_uncertainty -setup 0.35 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.35 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 0.15 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -67,8 +74,11 @@ set_output_delay {*}$config -max 7.5 [get_ports {scan_out[7]}]
 set_output_delay {*}$config -min 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# rst_n and axi_rst_n are asserted asynchronously and released through reset_sync, so in this mode they
-# reach only the synchronizer flops. Bound that wire instead of a clocked budget and leave out hold.
+# rst_n and axi_rst_n may change at any time and reach only the data pins of the reset_sync flops in
+# this mode. Each is referred to the clock it resets, but the wire is bounded instead of budgeted
+# and hold is left out.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set resets [get_ports {rst_n axi_rst_n}]
 set_max_delay 3.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

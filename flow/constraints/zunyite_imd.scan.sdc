@@ -6,5 +6,7 @@
 source /opt/signoff/sdc.tcl
 unset_case_analysis [get_ports scan_en]
 set shift [at_mean_arrival clk]
-set_input_delay {*}$shift -max 3.0 [get_ports scan_en]
+# The tester sets scan_en a whole shift period ahead of the next edge, and shift mode times it at
+# 40 ns. Give it no outside delay here, so that repair does not chase a 7.5 ns scan_en tree.
+set_input_delay {*}$shift -max 0.0 [get_ports scan_en]
 set_input_delay {*}$shift -min 0.0 [get_ports scan_en]

@@ -9,7 +9,7 @@ module ctl_unit_tb;
   localparam int WRITE_DELAY = (SLOT == 8) ? 14 : 18;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_MBS = 48;
-  localparam int MAX_PAIRS = 24;
+  localparam int MAX_PAIRS = 32;
 
   // Ports
   logic        clk = 1'b0;
@@ -423,7 +423,7 @@ module ctl_unit_tb;
       ctx_event_cycle.push_back(cyc);
       ctx_event_cycle.push_back(cyc + 1);
     end
-    if (dut.u_nbr_store.bank_write_q && bank_event_cycle.size() > 0) begin
+    if (dut.u_nbr_store.bank_write_now && bank_event_cycle.size() > 0) begin
       int late;
       late = cyc - bank_event_cycle.pop_front() - 1;
       if (late > 0)
@@ -431,7 +431,7 @@ module ctl_unit_tb;
       if (late > late_most)
         late_most = late;
     end
-    if (dut.u_nbr_store.ctx_write_q && ctx_event_cycle.size() > 0) begin
+    if (dut.u_nbr_store.ctx_write_now && ctx_event_cycle.size() > 0) begin
       int late;
       late = cyc - ctx_event_cycle.pop_front() - 1;
       if (late > 0)
@@ -439,9 +439,9 @@ module ctl_unit_tb;
       if (late > late_most)
         late_most = late;
     end
-    bank_writes = bank_writes + int'(dut.u_nbr_store.bank_write_q);
-    ctx_writes = ctx_writes + int'(dut.u_nbr_store.ctx_write_q);
-    mode_writes = mode_writes + int'(dut.u_nbr_store.mode_write_q);
+    bank_writes = bank_writes + int'(dut.u_nbr_store.bank_write_now);
+    ctx_writes = ctx_writes + int'(dut.u_nbr_store.ctx_write_now);
+    mode_writes = mode_writes + int'(dut.u_nbr_store.mode_write_now);
   end
 
   // Window: the beat after each closing beat is taken when the window opens
@@ -474,6 +474,10 @@ module ctl_unit_tb;
     #1;
     awvalid = 1'b0;
     wvalid = 1'b0;
+    if (bvalid)
+      fail($sformatf("write %h: response one edge after the handshake", address));
+    @(posedge axi_clk);
+    #1;
     if (!bvalid)
       fail($sformatf("write %h: no response", address));
     else if (bresp != response)
@@ -516,6 +520,104 @@ module ctl_unit_tb;
       $display("read %h: %h response %0d", address, data, got);
   endtask
 
+  // No AXI ready while the core's reset is seen
+  always @(posedge axi_clk) begin
+    if ((awready || wready || arready) && dut.u_axi_regs.core_reset_seen_q)
+      fail("AXI ready while the core's reset is seen");
+  end
+
+  // Drop the core's reset pin at time from_now and hold it for six cycles. The synchronized
+  // reset must follow two clk edges after each change of the pin.
+  task automatic pulse_core_reset(input realtime from_now);
+    #(from_now);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #1;
+    if (!dut.core_rst_n)
+      fail("core reset asserted one edge after its pin");
+    @(posedge clk);
+    #1;
+    if (dut.core_rst_n)
+      fail("core reset not asserted two edges after its pin");
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+    if (dut.core_rst_n)
+      fail("core reset released one edge after its pin");
+    @(posedge clk);
+    #1;
+    if (!dut.core_rst_n)
+      fail("core reset not released two edges after its pin");
+  endtask
+
+  // Start a write or read so that its ready rises at axi edge E, and drop the core's reset pin
+  // just after clk edge E + 7.5 ns x shift, then check the response
+  task automatic transfer_with_core_reset(input logic write, input int shift, input logic [1:0] response,
+                                          input logic [31:0] data);
+    realtime base;
+    realtime handshake;
+    @(posedge axi_clk);
+    @(posedge axi_clk);
+    @(negedge clk);
+    base = $realtime;
+    fork
+      pulse_core_reset(30.0 + 7.5 * shift);
+      begin
+        #15.0;
+        if (write) begin
+          awaddr = 12'h004;
+          wdata = 32'h1;
+          wstrb = 4'h1;
+          awvalid = 1'b1;
+          wvalid = 1'b1;
+          bready = 1'b1;
+        end else begin
+          araddr = 12'h000;
+          arvalid = 1'b1;
+          rready = 1'b1;
+        end
+        forever begin
+          @(posedge axi_clk);
+          #1;
+          if (write ? awready : arready)
+            break;
+        end
+        handshake = $realtime - 1.0;
+        @(posedge axi_clk);
+        #1;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
+        if (write) begin
+          if (bvalid)
+            fail("write response one edge after the handshake");
+          @(posedge axi_clk);
+          #1;
+          if (!bvalid || bresp !== response)
+            fail($sformatf("write with core reset at clk edge %0d: bvalid %0d response %0d, expected %0d",
+                           shift, bvalid, bresp, response));
+        end else begin
+          if (!rvalid || rresp !== response || rdata !== data)
+            fail($sformatf("read with core reset at clk edge %0d: rvalid %0d response %0d data %h, expected %0d %h",
+                           shift, rvalid, rresp, rdata, response, data));
+        end
+        @(posedge axi_clk);
+        #1;
+        bready = 1'b0;
+        rready = 1'b0;
+      end
+    join
+    $display("%s with core reset at clk edge %0d: taken %0d axi cycles from E, response %0d",
+             write ? "write" : "read", shift, int'((handshake - base - 26.25) / 15.0), write ? bresp : rresp);
+    if (shift >= -2 && handshake != base + 26.25)
+      fail($sformatf("transfer not taken at E (clk edge %0d)", shift));
+    if (shift < -2 && handshake <= base + 26.25)
+      fail($sformatf("transfer taken while the core reset was seen (clk edge %0d)", shift));
+    repeat (8) @(posedge clk);
+  endtask
+
   // Scenario
   int gap_of [8] = '{0, 1, 2, 3, 9, 10, 11, 5};
 
@@ -539,12 +641,13 @@ module ctl_unit_tb;
     push_mb(2, descriptor(0, 1, 0, 26, 1, 0, 0, 0, 0, 0));
     push_mb(3, descriptor(1, 1, 0, 30, 1, 0, 0, 0, 0, 0));
     expect_pair(2, 3, mb_last_beat[3]);
+
+    // A candidate in A's context closes the window on its descriptor, neighbor or not
     push_mb(4, descriptor(0, 2, 0, 26, 1, 0, 0, 0, 0, 0));
     push_mb(5, descriptor(0, 0, 1, 26, 0, 1, 1, 0, 0, 0));
-    expect_pair(4, 5, mb_last_beat[5]);
-
-    // A dependent candidate closes the window on its descriptor
+    expect_pair(4, -1, mb_first_beat[5]);
     push_mb(6, descriptor(0, 1, 1, 26, 1, 1, 1, 1, 0, 0));
+    expect_pair(5, -1, mb_first_beat[6]);
     push_mb(7, descriptor(0, 2, 1, 26, 1, 1, 0, 1, 0, 0));
     expect_pair(6, -1, mb_first_beat[7]);
     push_mb(8, descriptor(2, 5, 0, 20, 0, 0, 0, 0, 1, 1));
@@ -681,6 +784,50 @@ module ctl_unit_tb;
     repeat (4) @(posedge clk);
     if (pix_in_ready)
       fail("pix_in_ready after stop");
+
+    // Transfers caught by a core reset, from before E to after E + 2
+    $display("AXI transfers around a core reset");
+    for (int shift = -4; shift <= 3; shift++)
+      transfer_with_core_reset(1'b1, shift, (shift >= -2 && shift <= 1) ? 2'b10 : 2'b00, 32'h0);
+    for (int shift = -4; shift <= 1; shift++)
+      transfer_with_core_reset(1'b0, shift, (shift == -2 || shift == -1) ? 2'b10 : 2'b00,
+                               (shift == -2 || shift == -1) ? 32'h0 : 32'h5A49_4D44);
+    read_expect(12'h004, 32'h0, 2'b00);
+    if (pix_in_ready)
+      fail("pix_in_ready after a core reset");
+
+    // Axi reset: two axi edges to the register file, and the core's copy no later
+    $display("axi reset");
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    begin
+      int axi_edges;
+      int cfg_edges;
+      axi_edges = 0;
+      cfg_edges = -1;
+      while (dut.axi_sync_rst_n) begin
+        @(posedge clk);
+        #1;
+        if (axi_clk)
+          axi_edges++;
+        if (!dut.cfg_rst_n && cfg_edges < 0)
+          cfg_edges = axi_edges;
+      end
+      $display("axi reset asserted %0d axi edges after its pin, its clk copy by edge %0d", axi_edges, cfg_edges);
+      if (axi_edges != 2)
+        fail($sformatf("axi reset asserted %0d axi edges after its pin", axi_edges));
+      if (cfg_edges < 0)
+        fail("the core's copy of the axi reset asserts after the register file clears");
+      if (!dut.u_axi_regs.core_reset_seen_q)
+        fail("core reset not counted as seen during the axi reset");
+      if (dut.u_axi_regs.enable_q != 16'h0)
+        fail("context registers not cleared by the axi reset");
+    end
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    read_expect(12'h110, 32'h0, 2'b00);
 
     $display("blocks %0d, loads %0d seen %0d expected, writes: banks %0d, modes %0d, contexts %0d",
              blocks_started, loads_seen, loads_expected, bank_writes, mode_writes, ctx_writes);

@@ -1,9 +1,10 @@
 #!/bin/bash
-# Run the block path unit test at nine and five lanes
+# Run the block path unit test at nine and five lanes, into build/rtl_dp/ or $UNIT_OUT
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/rtl_dp/unit
+out=${UNIT_OUT:-build/rtl_dp}/unit
+mkdir -p "$out"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 rtl="rtl/block_path.sv rtl/pred_gen.sv rtl/cost_lane.sv rtl/mode_sel.sv rtl/fwd_quant.sv rtl/inv_recon.sv rtl/coef_out.sv rtl/recon_out.sv rtl/clock_gate.sv"
 seeds=${SEEDS:-"1 2"}

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Control unit test: builds and runs ctl_unit_tb at nine and five lanes.
 # Usage: tb/unit/run_unit.sh [lanes ...], from the repository root.
+# Output goes to build/rtl_ctl/, or to $UNIT_OUT.
 set -e
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl="rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/sram_1p_256x48.sv rtl/sram_1p_64x64.sv
@@ -10,7 +11,7 @@ models="$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/RM_IHPSG13_2P_core_beh
         $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 status=0
 for lanes in ${*:-9 5}; do
-  out=build/rtl_ctl/unit_$lanes
+  out=${UNIT_OUT:-build/rtl_ctl}/unit_$lanes
   mkdir -p $out
   echo "unit test, $lanes lanes: building in $out"
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \

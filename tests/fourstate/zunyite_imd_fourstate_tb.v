@@ -232,6 +232,7 @@ module zunyite_imd_fourstate_tb;
       axi_step;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
+      axi_step;
       if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== 2'b00)
         fail("write not answered with OKAY");
       axi_step;
@@ -294,11 +295,11 @@ module zunyite_imd_fourstate_tb;
 
   initial begin : main
     // hold both resets for eight cycles, then judge from the point where they have acted
-    repeat (2)
+    repeat (4)
       @(posedge clk);
     judge = 1'b1;
     $display("fourstate: resets asserted, judging control outputs from cycle %0d", cycle);
-    repeat (6)
+    repeat (4)
       @(posedge clk);
     axi_step;
     rst_n = 1'b1;
