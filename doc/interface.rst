@@ -226,10 +226,10 @@ Framing and descriptor errors
      - The macroblock is dropped. ``FRAMING_ERRORS`` counts one. Beats are then accepted and dropped up to and including the next beat with ``pix_in_last``, and the beat after it is a descriptor
    * - Context not enabled in its working copy, width 0, ``mb_x`` not below the width, base plus width above 768, ``qp`` above 51, ``avail_left`` or ``avail_topleft`` with ``mb_x`` 0, or ``avail_topright`` with ``mb_x`` equal to the width minus one
      - The macroblock is dropped after its 64 pixel beats. ``CONFIG_ERRORS`` counts one. A dropped macroblock takes no place in a pair
-   * - A dropped candidate for B
-     - The window stays open and the next macroblock is the candidate. A candidate with a descriptor error is not tested for dependency
-   * - A dependent candidate that then has a framing error
-     - A's pair is already closed. The candidate is dropped and the next macroblock opens the next pair
+   * - A dropped candidate for B of another context
+     - The window stays open and the next macroblock is the candidate
+   * - A dependent candidate that then has a descriptor error or a framing error
+     - A's pair is already closed, because a candidate with A's ``context`` closes it whatever its descriptor holds. The candidate is dropped after its beats, and the next macroblock opens the next pair. A descriptor beat with ``pix_in_last`` is not a candidate and closes no pair
    * - A framing error in a macroblock that also has a descriptor error
      - Counted once, in ``FRAMING_ERRORS``
    * - ``single`` on a macroblock that becomes B
@@ -329,13 +329,14 @@ Working copies of contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core never reads ``CONTEXT[c]`` directly. It keeps a copy on ``clk`` and
-loads it from ``CONTEXT[c]`` when it accepts a descriptor of context ``c``
-with ``first`` set. A write to ``CONTEXT[c]`` in the middle of a frame
-therefore takes effect at the context's next ``first`` descriptor. If the
-descriptor with ``first`` is accepted in the same cycle as the write is taken,
-the copy gets the value from before the write. If ``axi_clk``'s domain is in
-reset, or left it less than two ``clk`` cycles ago, the copy is loaded as
-disabled, and the macroblock is a descriptor error.
+loads it from ``CONTEXT[c]`` at the ``clk`` edge after the one that accepts a
+descriptor of context ``c`` with ``first`` set. A write to ``CONTEXT[c]`` in
+the middle of a frame therefore takes effect at the context's next ``first``
+descriptor. A write taken at the edge that accepts the descriptor, or earlier,
+gives the copy the new value. A write taken at the loading edge leaves the copy
+with the value from before the write. If ``axi_clk``'s domain is in reset at
+the loading edge, or left it less than two ``clk`` cycles before, the copy is
+loaded as disabled, and the macroblock is a descriptor error.
 
 Resets
 ------
@@ -389,7 +390,7 @@ Conflicts on one resource
    * - Neighbor read and write of one SRAM word
      - Cannot occur. Reads and writes use fixed cycles of each slot, and a word is always written at least 6 cycles before its first read (see :doc:`specification`, Neighbor memory schedule). A simulation assertion checks it
    * - AXI write of ``CONTEXT[c]`` and the core loading its copy
-     - The copy gets the old value when both happen in the same ``clk`` cycle, the new value after
+     - The copy is loaded one ``clk`` edge after its ``first`` descriptor is accepted. A write taken at the loading edge gives the copy the old value, one taken at the accepting edge or earlier the new value
    * - AXI read and write of one register in one cycle
      - The read returns the old value
    * - ``clear`` and a counter event in one cycle

@@ -618,6 +618,16 @@ buffer lies south of the lanes with its pins facing them, since its read feeds
 the slots. Paths that tolerate latency (input buffer writes, bank write-back,
 context traffic) cross the long distances, and the single-cycle reads do not.
 
+The pixel pins face the bank column, so the ingest's port logic sits in a
+fence between the west edge and the column, level with the pins. The fence
+holds only the registers that the pixel port feeds directly and the few gates
+in front of them: the beat register, the accept and last flags, the
+pair-closing flag and the window and ready registers, which drive
+``pix_in_ready`` directly. Every path from the fence to the rest of the ingest
+and to the scheduler, east of the column, starts and ends at a register and
+has a whole cycle. The flow finds these cells by tracing from the pixel ports
+to their first registers.
+
 Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 straps and TopMetal1 straps, and its block pins are the TopMetal1 straps.
 TopMetal2 is left to the chip. Every SRAM gets Metal5 straps across its

@@ -112,9 +112,12 @@ offset, DC of 128 without neighbors, samples of the directional predictions,
 mode coding and tie breaking, a flat macroblock with zero levels, a QP 0
 round trip within one of the residual, the bank map and the pair rules. For
 the pair rules it sends (44, 0) and then (0, 1) of one context, which claims
-no neighbor inside (44, 0), and expects them in separate pairs. It
-prints one line per check, ends with the counts and exits with 1 if any check
-fails.
+no neighbor inside (44, 0), and expects them in separate pairs. It also lets a
+candidate of A's context with ``qp`` 52 and one with an early ``pix_in_last``
+each close A's pair, and expects both to be dropped, the macroblock after each
+to open the next pair, and a dropped candidate of another context to leave the
+window open. It prints one line per check, ends with the counts and exits with
+1 if any check fails.
 
 To see how the model treated a case, print its pairs, dropped macroblocks and
 block decisions:
@@ -185,12 +188,12 @@ pair.
      - 0
      - 0
    * - ``errors``
-     - 1976
+     - 2216
      - 20
      - 13
      - 6
-     - 3
-     - 9
+     - 6
+     - 11
    * - ``qp_sweep``
      - 3640
      - 56
@@ -256,11 +259,17 @@ pair.
    Good macroblocks are mixed with each framing error (``pix_in_last`` on a
    descriptor, on pixel beat 20, and missing on pixel beat 63 with three more
    beats up to a ``pix_in_last``) and each descriptor error of
-   :doc:`interface`. Several bad macroblocks arrive as candidates for B while A
-   waits, and one dropped candidate is followed by a dependent one. Context 5
-   then sends a chain of four macroblocks that claim the left, the top-right,
-   the top-left or nothing, and each one runs alone. Dropped beats fall inside
-   windows here, so the pair latency limit does not apply to this case.
+   :doc:`interface`. Several bad macroblocks of other contexts arrive as
+   candidates for B while A waits and leave the window open. One of them is
+   followed by a dependent candidate with ``mb_x`` beyond the width, which
+   closes A's pair and is dropped. Context 5 then sends a chain of four
+   macroblocks that claim the left, the top-right, the top-left or nothing, and
+   each one runs alone. Between them, dependent candidates with ``qp`` 52, with
+   ``pix_in_last`` on pixel beat 40 and without ``pix_in_last`` on pixel beat 63
+   each close the waiting A's pair and are dropped. A descriptor of context 5
+   with ``pix_in_last`` comes just ahead of the second of them and closes
+   nothing. Dropped beats fall inside windows here, so the pair latency limit
+   does not apply to this case.
 
 ``qp_sweep``
    Four contexts of 7 by 2 macroblocks carry every QP from 0 to 51, the low
@@ -275,7 +284,8 @@ pair.
    new frame whose (0, 0) has ``first`` set and claims its top-right. Every
    candidate after the first has A's context, so every macroblock runs alone
    and A's window is closed by a dependent candidate in every context, with and
-   without ``first``. The candidate beyond the width is dropped while A waits.
+   without ``first``. The candidate beyond the width closes the pair of (1, 0)
+   and is dropped, so (0, 1) opens the next pair with its descriptor.
    The testbench sends this case in its AXI run, with register reads alongside.
 
 ``wide_frame``
@@ -329,7 +339,7 @@ case, so the second check of the counters expects the sum of both.
    * - ``+test=axi_reset``
      - ``axi_rst_n`` falls while a write response waits. The response stays until the domain enters reset and is then lost. The first access after the release is taken at once. Two more resets then place a ``first`` descriptor on the edges around the core's own synchronizer, see below
    * - ``+test=context_write``
-     - ``CONTEXT[1]`` is overwritten in the middle of context 1's frame in ``b_then_a``, and the running frame is unchanged
+     - ``CONTEXT[1]`` is overwritten in the middle of context 1's frame in ``b_then_a``, and the running frame is unchanged. Writes beside two ``first`` descriptors then hit both edges of a copy load, see below
    * - ``+test=one_context +gaps=50 +seed=2``
      - Gaps in the input
    * - ``+test=b_then_a +gaps=50 +seed=3 +test_mode``
@@ -386,13 +396,27 @@ four ``clk`` cycles, so whenever the first term is 1 the second is 1 too.
 At the end of ``axi_reset``, ``axi_rst_n`` falls twice more, 0.3 ns after
 ``clk`` edge X, with the core running and the pixel port idle. The core's copy
 of that reset (``u_rst_sync_cfg``) asserts at edge X + 2, so a working copy
-loaded at X + 2 is still enabled and one loaded at X + 3 is disabled. The
-first reset has a bench macroblock with ``first`` and ``single`` taken at
-X + 3, which must be dropped as a descriptor error. The second has the first
-descriptor of ``one_context`` taken at X + 2, and that case must then run as
-its vectors give. ``CONFIG_ERRORS`` counts the bench macroblock at the end.
-A synchronizer that asserts one edge early or late, or asynchronously, makes
-the run fail.
+loaded at X + 2 is still enabled and one loaded at X + 3 is disabled. A copy
+is loaded one edge after its descriptor is accepted. The first reset has a
+bench macroblock with ``first`` and ``single`` accepted at X + 2, which must be
+dropped as a descriptor error. The second has the first descriptor of
+``one_context`` accepted at X + 1, and that case must then run as its vectors
+give. ``CONFIG_ERRORS`` counts the bench macroblock at the end. A
+synchronizer that asserts one edge early or late, or asynchronously, makes the
+run fail, and so does a copy that is loaded at the accepting edge.
+
+In ``context_write``, the garbage written to ``CONTEXT[1]`` in mid-frame has
+``enable`` inverted and stays in the register until context 1's next frame.
+The testbench holds the next ``first`` descriptor of context 0 until it can be
+accepted at the ``clk`` edge between two ``axi_clk`` edges, and a garbage
+write to ``CONTEXT[0]`` is taken at the next ``axi_clk`` edge, which is the
+loading edge. The copy must keep the old value, so context 0's frame runs as
+its vectors give. The register is then restored. The ``first`` descriptor of
+context 1 is accepted at an ``axi_clk`` edge, and the write that restores
+``CONTEXT[1]`` is taken at that same edge. The copy must get the new value,
+or context 1's frame is dropped. A copy that is loaded at the accepting edge
+fails the second check, and one that is loaded after the loading edge fails
+the first.
 
 Four-state check
 ----------------
@@ -424,10 +448,10 @@ Coverage and mutants
 --------------------
 
 The sign-off coverage check over the twelve bench runs reaches 100% of the
-RTL lines (801 of 801) and 100% of its branches (274 of 274). Of the mutants
+RTL lines (795 of 795) and 100% of its branches (273 of 273). Of the mutants
 the sign-off check draws with its default seed, the benches catch 27 of 30
-over all modules and 18 of 20 in control logic (bars 26 and 14). Two more were
-set aside by the tool as changing only idle RAM pins. The five survivors
+over all modules and 17 of 20 in control logic (bars 26 and 14). Two more were
+set aside by the tool as changing only idle RAM pins. The six survivors
 cannot be seen at the ports, and no better test was found for them:
 
 .. list-table::
@@ -446,6 +470,8 @@ cannot be seen at the ports, and no better test was found for them:
      - Its first clock edge in reset clears it. Only a reset shorter than one cycle in test mode could leave one stale load, and every pair reloads those registers before reading them
    * - First input of the AXI reset synchronizer's bypass stuck at 1 in the configuration copy's synchronizer
      - In test mode the same reset holds the ``CONTEXT`` registers at 0, and they cannot be written before the copy counts as usable again
+   * - ``cur_check_q`` of ``ingest`` inverted
+     - The descriptor check and the column are then taken in every cycle except the one after the descriptor is recorded. The stale result lasts one cycle, and it is first used at pixel beat 63 of the macroblock
 
 These are weaknesses of the bench in the sense that a fault of that kind would
 go unnoticed, but each one also leaves the block's function unchanged.

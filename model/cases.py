@@ -267,8 +267,9 @@ def case_errors(rng):
     good(0, 3, 0)
     good(1, 3, 0)
 
-    # Follow a dropped candidate with a dependent one
+    # Follow a dropped candidate with a dependent one that closes the pair and is dropped too
     good(0, 0, 1)
+    bad(1, 4, 1)
     bad(0, 5, 1)
     good(0, 1, 1)
     good(1, 0, 1)
@@ -278,11 +279,20 @@ def case_errors(rng):
     good(1, 2, 1)
     good(1, 3, 1, single=True)
 
-    # Chain dependencies by left, top-right and top-left alone in context 5
+    # Chain dependencies by left, top-right and top-left alone in context 5, and let a dependent
+    # candidate with a bad QP, an early pix_in_last or a missing one close each waiting A. A
+    # descriptor carrying pix_in_last is no candidate and leaves the window open.
     for x, y, flags in ((0, 0, {}), (1, 0, {}), (0, 1, {}),
                         (1, 2, dict(avail_left=False, avail_top=False, avail_topleft=True, single=True))):
         desc = descriptor(5, x, y, 24, 2, first=(x, y) == (0, 0), **flags)
         stream.good(desc, macroblock_words(image5, x, y))
+        if (x, y) == (0, 0):
+            stream.good(descriptor(5, 1, 0, 52, 2), noise_words(rng))
+        elif (x, y) == (1, 0):
+            stream.last_on_descriptor(descriptor(5, 0, 1, 24, 2))
+            stream.early_last(descriptor(5, 0, 1, 24, 2), noise_words(rng), 40)
+        elif (x, y) == (0, 1):
+            stream.missing_last(descriptor(5, 1, 1, 24, 2), noise_words(rng), 2)
     return config, stream.beats
 
 

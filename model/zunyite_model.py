@@ -200,19 +200,21 @@ class Ingest:
         copy = self.copies[desc.context]
         mb = Macroblock(desc, copy, index)
         mb.error = descriptor_error(desc, copy)
-        if mb.error is None:
-            self.place(mb, index)
+        self.place(mb, index)
         self.current = mb
         self.state = "pixels"
 
     def place(self, mb, index):
-        if self.pending is None:
-            mb.role, mb.first_beat = "A", index
-        elif depends_on(mb.desc, self.pending.desc):
-            # Close A's window on a dependent candidate
+        # A candidate of A's context closes A's window before its own checks, so one that is
+        # dropped later leaves no A waiting, and the next macroblock opens the next pair.
+        if self.pending is not None and depends_on(mb.desc, self.pending.desc):
             self.pairs.append(Pair(self.pending, None, self.pending.first_beat, index))
             self.pending = None
             mb.role, mb.first_beat = "A", index + 1
+        elif mb.error is not None:
+            return
+        elif self.pending is None:
+            mb.role, mb.first_beat = "A", index
         else:
             mb.role = "B"
 
@@ -887,6 +889,23 @@ def selftest_ingest(test):
     test.check("framing and descriptor errors, dropped candidate",
                result.status == (2, 2, 1) and len(result.pairs) == 1 and result.pairs[0][1] == 128,
                str(result.status))
+
+    # Close A's pair by dependent candidates that are dropped later, then drop one of another context
+    beats = (macroblock(descriptor(0, 0))
+             + macroblock(descriptor(0, 1, qp=52))
+             + macroblock(descriptor(1, 0))
+             + macroblock(descriptor(1, 1, first=False), last_at=5)
+             + macroblock(descriptor(2, 0))
+             + macroblock(descriptor(3, 4))
+             + macroblock(descriptor(3, 0, single=True)))
+    result = run(config, beats)
+    members = [[mb.desc.context for mb in pair[3]] for pair in result.pairs]
+    starts = [pair[0] for pair in result.pairs]
+    closes = [pair[4] for pair in result.pairs]
+    test.check("dropped dependent candidate closes the pair",
+               result.status == (4, 1, 2) and members == [[0], [1], [2, 3]]
+               and starts == [0, 130, 202] and closes == [65, 195, 396],
+               "status %s, %s from %s to %s" % (result.status, members, starts, closes))
 
 
 def selftest():

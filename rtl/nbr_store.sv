@@ -316,7 +316,7 @@ module nbr_store (
 
   // Give the access to the read when its pair has started, else to the staged write. The first
   // reads of a pair are offered before its last beat is known, so the pixel port reaches the
-  // banks only through the registered start (read_live).
+  // banks only through the ingest's registered pair decision (read_live).
   assign bank_read_now = bank_read_q && read_live;
   assign bank_write_now = bank_wait_q && !bank_read_now;
   assign bank_write_index = {bank_wword_q[10:9], bank_wword_q[8]};

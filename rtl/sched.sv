@@ -7,7 +7,6 @@ module sched #(
   input  logic        scan_en,
 
   input  logic        pair_waiting,
-  input  logic        pair_closing,
   input  logic        pair_may_close,
   input  logic [3:0]  next_a_context,
   input  logic [5:0]  next_a_qp,
@@ -62,12 +61,12 @@ module sched #(
 
   // Span counters: epoch e prepares and starts slot e, step k counts its cycles
   logic       active_q;
+  logic       live;
   logic [4:0] epoch_q;
   logic [3:0] step_q;
   logic [2:0] tail_q;
   logic       span_last;
   logic       span_continues;
-  logic       start;
   logic       start_early;
   logic       first_step;
 
@@ -115,13 +114,15 @@ module sched #(
   logic       setup_clk;
   logic       block_clk;
 
-  assign span_last = active_q && (epoch_q == 5'd31) && (step_q == LAST_STEP);
-  assign span_continues = active_q && !span_last;
-  assign first_step = active_q && (epoch_q == 5'd0) && (step_q == 4'd0);
+  // Run the span from the cycle after the pair's last beat, or from the cycle after the
+  // previous span ends. The ingest registers its decision at the port, so a waiting pair
+  // already counts in that first cycle and active_q follows from the second.
+  assign live = active_q || pair_waiting;
+  assign span_last = live && (epoch_q == 5'd31) && (step_q == LAST_STEP);
+  assign span_continues = live && !span_last;
+  assign first_step = live && (epoch_q == 5'd0) && (step_q == 4'd0);
 
-  // Start a pair five cycles after its last beat, or when the previous span ends. Its first
-  // reads go out a cycle before the start is known, whenever its last beat may come.
-  assign start = !span_continues && (pair_waiting || pair_closing);
+  // Send the first reads a cycle before the start is known, whenever the last beat may come
   assign start_early = !span_continues && (pair_waiting || pair_may_close);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,10 +140,10 @@ module sched #(
           step_q <= step_q + 4'd1;
         end
       end else begin
-        active_q <= start;
         epoch_q <= 5'd0;
         step_q <= 4'd0;
       end
+      active_q <= span_continues;
       if (span_last) begin
         tail_q <= 3'd4;
       end else if (tail_q != 3'd0) begin
@@ -265,11 +266,11 @@ module sched #(
   assign read_mb = next_mb;
 
   // A read issued ahead of a start that did not come leaves its memory to a write
-  assign read_live = active_q;
+  assign read_live = live;
 
   // Set up the macroblock after the first reads, start the block in step 4
   assign present_now = !epoch_q[0] || run_b_present_q;
-  assign setup_now = active_q && (step_q == 4'd0) && (epoch_q[4:1] == 4'd0) && present_now;
+  assign setup_now = live && (step_q == 4'd0) && (epoch_q[4:1] == 4'd0) && present_now;
   assign start_now = active_q && (step_q == 4'd3) && present_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,7 +313,7 @@ module sched #(
 
   assign pair_taken = first_step;
   assign window_reopen = active_q && (epoch_q == REOPEN_EPOCH) && (step_q == REOPEN_STEP);
-  assign busy = active_q || (tail_q != 3'd0);
+  assign busy = live || (tail_q != 3'd0);
 
   assign buf_read_enable = buf_read_enable_q;
   assign buf_read_address = buf_read_address_q;

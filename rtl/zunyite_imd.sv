@@ -70,7 +70,6 @@ module zunyite_imd #(
   logic [7:0]  buf_write_address;
   logic [31:0] buf_write_data;
   logic        pair_waiting;
-  logic        pair_closing;
   logic        pair_may_close;
   logic [3:0]  next_a_context;
   logic [5:0]  next_a_qp;
@@ -177,7 +176,6 @@ module zunyite_imd #(
     .window_reopen(window_reopen),
     .pair_taken(pair_taken),
     .pair_waiting(pair_waiting),
-    .pair_closing(pair_closing),
     .pair_may_close(pair_may_close),
     .next_a_context(next_a_context),
     .next_a_qp(next_a_qp),
@@ -214,7 +212,6 @@ module zunyite_imd #(
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .pair_waiting(pair_waiting),
-    .pair_closing(pair_closing),
     .pair_may_close(pair_may_close),
     .next_a_context(next_a_context),
     .next_a_qp(next_a_qp),

@@ -1931,32 +1931,32 @@ module zunyite_imd_tb;
   endtask
 
   // The core's own synchronizer of axi_rst_n asserts at the second clk edge after the pin falls, so
-  // a copy loaded at that edge is still enabled and one loaded at the third edge is disabled.
+  // a copy loaded at that edge is still enabled and one loaded at the third edge is disabled. A copy
+  // loads at the edge after the one that accepts its first descriptor.
   task automatic run_copy_loads;
     int fall_cycle;
     int start;
     int copy_context;
     int descriptor_beat;
 
-    // bench macroblock whose first descriptor is taken at the third edge, dropped as a descriptor error
-    note("first descriptor taken at the third clk edge after axi_rst_n falls");
+    // bench macroblock whose copy loads at the third edge, dropped as a descriptor error
+    note("first descriptor taken at the second clk edge after axi_rst_n falls, copy loaded at the third");
     axi_write(ADDR_CONTEXT + 12'h03C, 32'h8004_0000, 4'hF, OKAY, "CONTEXT[15] for the bench macroblock");
     if (!pix_in_ready || pix_in_valid)
       fail($sformatf("pixel port not idle before the copy loads: pix_in_ready %0d pix_in_valid %0d", pix_in_ready, pix_in_valid));
     move_reset(1'b1, 1'b0, 0.04);
     fall_cycle = cycle;
     next_sample();
-    next_sample();
     descriptor_beat = own_count;
     push_macroblock(descriptor(15, 0, 26, 4'h0, 1'b1, 1'b1), 63, 64);
     send_own_beats("macroblock around axi_rst_n");
-    if (own_accept[descriptor_beat] != fall_cycle + 2)
+    if (own_accept[descriptor_beat] != fall_cycle + 1)
       fail($sformatf("bench descriptor taken at the edge after cycle %0d, expected after %0d (axi_rst_n fell after edge %0d)",
-                     own_accept[descriptor_beat], fall_cycle + 2, fall_cycle));
+                     own_accept[descriptor_beat], fall_cycle + 1, fall_cycle));
     release_axi_reset();
 
-    // case whose first descriptor is taken at the second edge and must run as the vectors say
-    note($sformatf("first descriptor of case %s taken at the second clk edge after axi_rst_n falls", second_case));
+    // case whose copy loads at the second edge and must run as the vectors say
+    note($sformatf("first descriptor of case %s taken at the first clk edge after axi_rst_n falls, copy loaded at the second", second_case));
     pix_enable = 1'b0;
     load_case(second_case);
     write_contexts("CONTEXT set-up");
@@ -1973,13 +1973,12 @@ module zunyite_imd_tb;
     end
     move_reset(1'b1, 1'b0, 0.04);
     fall_cycle = cycle;
-    next_sample();
     stop_at = -1;
     wait_progress(0, 1, "first descriptor around axi_rst_n");
     hold_first[copy_context] = 1'b1;
-    if (accept_cycle[0] != fall_cycle + 1)
+    if (accept_cycle[0] != fall_cycle)
       fail($sformatf("first descriptor of %s taken at the edge after cycle %0d, expected after %0d (axi_rst_n fell after edge %0d)",
-                     second_case, accept_cycle[0], fall_cycle + 1, fall_cycle));
+                     second_case, accept_cycle[0], fall_cycle, fall_cycle));
     release_axi_reset();
     write_contexts("CONTEXT set-up after axi_rst_n");
     hold_first[copy_context] = 1'b0;
@@ -2102,12 +2101,46 @@ module zunyite_imd_tb;
       fail("the sweep did not reach both answers for writes and for reads");
   endtask
 
-  task automatic run_context_write;
+  // Hold the stream at a first descriptor until the pixel port is idle and ready, then present a
+  // CONTEXT write in cycle W and the descriptor in cycle W + delay. The register takes the write at
+  // edge W + 3, and the descriptor is accepted at edge W + 1 + delay.
+  task automatic write_beside_first(input int beat, input int context_id, input logic [31:0] value, input int delay, input string what);
     int start;
+    stop_at = beat;
+    hold_first[context_id] = 1'b0;
+    wait_progress(0, beat, {what, ": stream up to the first descriptor"});
+    start = cycle;
+    do
+      next_sample();
+    while (!(pix_in_ready && !pix_in_valid) && cycle - start < 3000);
+    if (cycle - start >= 3000) begin
+      fail($sformatf("%s: pix_in_ready did not rise for first descriptor %0d", what, beat));
+      finish_run();
+    end
+    fork
+      axi_write(ADDR_CONTEXT + 12'(4 * context_id), value, 4'hF, OKAY, what);
+      begin
+        wait (s_axi_awvalid);
+        repeat (delay)
+          next_sample();
+        stop_at = -1;
+      end
+    join
+    hold_first[context_id] = 1'b1;
+    if (accept_cycle[beat] != write_present_cycle + delay)
+      fail($sformatf("%s: first descriptor %0d accepted at the edge after cycle %0d, expected after %0d (write presented in cycle %0d)",
+                     what, beat, accept_cycle[beat], write_present_cycle + delay, write_present_cycle));
+    else
+      note($sformatf("%s: first descriptor %0d accepted at edge %0d, CONTEXT[%0d] written at edge %0d",
+                     what, beat, accept_cycle[beat] + 1, context_id, write_present_cycle + 3));
+  endtask
+
+  task automatic run_context_write;
     int mid_frame;
     int target_context;
     int next_first;
-    int later_first;
+    int other_first;
+    int other_context;
     logic [31:0] original;
     logic [31:0] garbage;
     logic [15:0] started;
@@ -2127,56 +2160,47 @@ module zunyite_imd_tb;
         end
       end
     next_first = -1;
-    later_first = -1;
-    for (int i = mid_frame + 1; i < in_count && mid_frame >= 0; i++)
-      if (beat_is_descriptor[i] && in_mem[i][31] && int'(in_mem[i][3:0]) == target_context) begin
-        if (next_first < 0)
-          next_first = i;
-        else if (later_first < 0)
-          later_first = i;
+    for (int i = mid_frame + 1; i < in_count && mid_frame >= 0 && next_first < 0; i++)
+      if (beat_is_descriptor[i] && in_mem[i][31] && int'(in_mem[i][3:0]) == target_context)
+        next_first = i;
+
+    // find a first descriptor of another context after the write and before that frame
+    other_first = -1;
+    other_context = 0;
+    for (int i = mid_frame + 1; i < next_first && other_first < 0; i++)
+      if (beat_is_descriptor[i] && in_mem[i][31]) begin
+        other_first = i;
+        other_context = int'(in_mem[i][3:0]);
       end
-    if (mid_frame < 0 || next_first < 0) begin
-      fail($sformatf("case %s has no context with a frame in progress followed by a new frame", case_name));
+    if (mid_frame < 0 || next_first < 0 || other_first < 0) begin
+      fail($sformatf("case %s has no context with a frame in progress followed by first descriptors of another context and its own", case_name));
       return;
     end
     original = cfg_value[target_context];
     garbage = (original ^ 32'h8001_0155) & CONTEXT_BITS;
-    note($sformatf("context %0d: write in mid-frame after beat %0d, next first descriptor at beat %0d", target_context, mid_frame, next_first));
+    note($sformatf("context %0d: write in mid-frame after beat %0d, next first descriptor at beat %0d; context %0d: first descriptor at beat %0d",
+                   target_context, mid_frame, next_first, other_context, other_first));
 
     write_contexts("CONTEXT set-up");
     outputs_open = 1'b1;
     start_core();
     pix_enable = 1'b1;
 
-    // overwrite the configuration while the frame runs
+    // overwrite the configuration while the frame runs, and keep it until the next frame
     wait_progress(0, mid_frame + 1, "before the mid-frame write");
     hold_first[target_context] = 1'b1;
     axi_write(ADDR_CONTEXT + 12'(4 * target_context), garbage, 4'hF, OKAY, "CONTEXT write in mid-frame");
     read_expect(ADDR_CONTEXT + 12'(4 * target_context), garbage, 32'hFFFF_FFFF, OKAY, "CONTEXT in mid-frame");
-    wait_progress(0, next_first, "before the next first descriptor");
 
-    // restore it, then load the next frame's copy in the cycle a write is taken
-    axi_write(ADDR_CONTEXT + 12'(4 * target_context), original, 4'hF, OKAY, "CONTEXT restored");
-    stop_at = next_first;
-    hold_first[target_context] = 1'b0;
-    start = cycle;
-    do
-      next_sample();
-    while (!(pix_in_ready && axi_clk == 1'b1 && !pix_in_valid) && cycle - start < 3000);
-    if (cycle - start >= 3000) begin
-      fail("pix_in_ready did not rise for the first descriptor of the next frame");
-      finish_run();
-    end
-    stop_at = -1;
-    axi_write(ADDR_CONTEXT + 12'(4 * target_context), garbage, 4'hF, OKAY, "CONTEXT write beside a first descriptor");
-    hold_first[target_context] = 1'b1;
-    if (accept_cycle[next_first] != write_present_cycle)
-      fail($sformatf("first descriptor %0d accepted in cycle %0d, the CONTEXT write was taken after cycle %0d",
-                     next_first, accept_cycle[next_first], write_present_cycle));
-    else
-      note($sformatf("first descriptor %0d accepted in cycle %0d, the cycle the CONTEXT write was taken", next_first, accept_cycle[next_first]));
-    axi_write(ADDR_CONTEXT + 12'(4 * target_context), original, 4'hF, OKAY, "CONTEXT restored");
-    hold_first[target_context] = 1'b0;
+    // take a write at the edge that loads the other context's copy, which keeps the old value
+    write_beside_first(other_first, other_context, (cfg_value[other_context] ^ 32'h8001_0155) & CONTEXT_BITS, 1,
+                       "CONTEXT write at the copy's loading edge");
+    axi_write(ADDR_CONTEXT + 12'(4 * other_context), cfg_value[other_context], 4'hF, OKAY, "CONTEXT restored");
+    hold_first[other_context] = 1'b0;
+
+    // restore the target at the edge that accepts its first descriptor, so its copy takes the new value
+    write_beside_first(next_first, target_context, original, 2, "CONTEXT write at the accepting edge");
+    hold_first = 16'h0;
     wait_case_done(3000);
     check_counters(0, "counters");
   endtask

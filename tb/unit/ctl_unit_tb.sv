@@ -669,14 +669,15 @@ module ctl_unit_tb;
     push_mb(12, descriptor(4, 0, 0, 20, 0, 0, 0, 0, 0, 1));
     push_mb(13, descriptor(2, 67, 0, 20, 0, 0, 1, 0, 0, 0));
 
-    // A, then two dropped B candidates, one of them dependent-looking
+    // A, a dropped B candidate, then a candidate in A's context that closes the pair even
+    // though its descriptor is bad, and is dropped after its beats
     push_mb(14, descriptor(2, 7, 0, 20, 1, 0, 0, 0, 0, 0));
     push_mb(11, descriptor(0, 0, 2, 60, 0, 1, 0, 0, 0, 0));
     push_mb(17, descriptor(2, 8, 0, 55, 1, 0, 0, 0, 0, 0));
+    expect_pair(14, -1, mb_first_beat[17]);
     push_mb(15, descriptor(0, 0, 2, 26, 0, 1, 0, 0, 0, 0));
-    expect_pair(14, 15, mb_last_beat[15]);
     push_mb(16, descriptor(1, 2, 0, 40, 1, 0, 0, 0, 1, 0));
-    expect_pair(16, -1, mb_last_beat[16]);
+    expect_pair(15, 16, mb_last_beat[16]);
 
     // Pairs a few cycles apart, so that trailing writes meet the next pair's reads
     for (int k = 0; k < 8; k++) begin
