@@ -161,17 +161,18 @@ module fwd_quant (
 
     // Multiply one row a cycle by MF
     logic               odd_row;
-    logic [23:0]        row_code [4];
+    logic [23:0]        outer_code;
+    logic [23:0]        inner_code;
     logic signed [27:0] product [4];
     logic               multiply_clk;
 
-    assign odd_row = multiply_row[1] || multiply_row[3];
+    // Pick a row's Booth codes in the cycle that loads its coefficients, so that the
+    // multiplier starts from registers
+    assign odd_row = transform_row[1] || transform_row[3];
 
-    always_comb begin
-        row_code[0] = BOOTH[72 * scale + 24 * (odd_row ? 2 : 0) +: 24];
-        row_code[1] = BOOTH[72 * scale + 24 * (odd_row ? 1 : 2) +: 24];
-        row_code[2] = row_code[0];
-        row_code[3] = row_code[1];
+    always_ff @(posedge coefficient_clk) begin
+        outer_code <= BOOTH[72 * scale + 24 * (odd_row ? 2 : 0) +: 24];
+        inner_code <= BOOTH[72 * scale + 24 * (odd_row ? 1 : 2) +: 24];
     end
 
     // Add the eight partial products. Each term's sign bit is inverted instead of
@@ -205,7 +206,7 @@ module fwd_quant (
 
     always_ff @(posedge multiply_clk) begin
         for (int j = 0; j < 4; j++) begin
-            product[j] <= booth_product(coefficient[j], row_code[j]);
+            product[j] <= booth_product(coefficient[j], j % 2 == 1 ? inner_code : outer_code);
         end
     end
 
