@@ -12,7 +12,8 @@ THREADS := 8
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 PYTHON := python3
 
-BUILD := build/zunyite_imd
+BUILD ?= build/zunyite_imd
+export BUILD_DIR := $(BUILD)
 KIT := build/kit/sram
 HASH := $(BUILD)/hash
 LOGS := $(BUILD)/logs
@@ -35,7 +36,7 @@ define openroad_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all release synth floorplan place cts route finish flow-ci check-floorplan test flow-tests \
+.PHONY: all release synth floorplan place cts route eco finish views flow-ci check-floorplan check-routed test flow-tests \
     model-check function-check early-check fourstate scan-shift picture signoff clean FORCE
 all: finish
 
@@ -45,6 +46,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 
 # CI: through placement, then hold the result to the floorplan and scan targets
@@ -56,7 +58,8 @@ floorplan_settings := $(synth_settings)@Constraints@Scan@Floorplan@Power
 place_settings := $(floorplan_settings)@Placement
 cts_settings := $(place_settings)@Clock
 route_settings := $(cts_settings)@Routing
-finish_settings := $(route_settings)@Finishing
+eco_settings := $(route_settings)@ECO
+finish_settings := $(eco_settings)@Finishing
 
 release_inputs := flow/sram_release.py
 synth_inputs := $(RTL) design.json flow/stages/synth.tcl $(synth_settings) flow/zunyite_imd/abc.script \
@@ -66,8 +69,10 @@ floorplan_inputs := $(BUILD)/synth.v flow/stages/floorplan.tcl flow/zunyite_imd/
 place_inputs := $(BUILD)/floorplan.odb flow/stages/place.tcl $(place_settings) $(LIBRARY) $(FUNC_SDC) $(SCAN_SDC)
 cts_inputs := $(BUILD)/place.odb flow/stages/cts.tcl flow/zunyite_imd/clock.tcl $(cts_settings) $(LIBRARY) $(FUNC_SDC) $(SCAN_SDC)
 route_inputs := $(BUILD)/cts.odb flow/stages/route.tcl $(route_settings) $(LIBRARY) $(FUNC_SDC) $(SCAN_SDC)
-finish_inputs := $(BUILD)/route.odb flow/stages/finish.tcl flow/stages/gds.py flow/zunyite_imd/eco.tcl \
-    $(finish_settings) $(LIBRARY) $(FUNC_SDC) $(SCAN_SDC) $(SHIFT_SDC)
+eco_inputs := $(BUILD)/route.odb flow/stages/eco.tcl flow/zunyite_imd/eco.tcl $(eco_settings) $(LIBRARY) \
+    $(FUNC_SDC) $(SCAN_SDC)
+finish_inputs := $(BUILD)/eco.odb flow/stages/finish.tcl flow/stages/gds.py $(finish_settings) $(LIBRARY) \
+    $(FUNC_SDC) $(SCAN_SDC) $(SHIFT_SDC)
 
 $(HASH)/%.sha: FORCE
 	@flow/stamp.sh $@ $($*_inputs)
@@ -99,8 +104,11 @@ $(BUILD)/cts.odb: $(HASH)/cts.sha
 $(BUILD)/route.odb: $(HASH)/route.sha
 	$(call openroad_stage,route,$(BUILD)/cts.odb,$@)
 
+$(BUILD)/eco.odb: $(HASH)/eco.sha
+	$(call openroad_stage,eco,$(BUILD)/route.odb,$@)
+
 $(BUILD)/final.odb: $(HASH)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/route.odb,$@)
+	$(call openroad_stage,finish,$(BUILD)/eco.odb,$@)
 
 # Each stage's hash covers the previous stage's result, so build that first
 $(HASH)/synth.sha: $(KIT)/MANIFEST
@@ -108,7 +116,20 @@ $(HASH)/floorplan.sha: $(BUILD)/synth.v
 $(HASH)/place.sha: $(BUILD)/floorplan.odb
 $(HASH)/cts.sha: $(BUILD)/place.odb
 $(HASH)/route.sha: $(BUILD)/cts.odb
-$(HASH)/finish.sha: $(BUILD)/route.odb
+$(HASH)/eco.sha: $(BUILD)/route.odb
+$(HASH)/finish.sha: $(BUILD)/eco.odb
+
+# Hand-off views: a timing model for each corner, each in its own session, and the parasitics
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/zunyite_imd.slow.lib $(VIEWS)/zunyite_imd.typ.lib $(VIEWS)/zunyite_imd.fast.lib
+	cp $(BUILD)/final.v $(BUILD)/final.gds $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	$(PYTHON) flow/sram_release.py check $(VIEWS)/final.v $(VIEWS)/zunyite_imd.lef $(VIEWS)/*.lib
+	@ls -l $(VIEWS)
+
+$(VIEWS)/zunyite_imd.%.lib: $(BUILD)/final.odb flow/stages/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS) $(LOGS)
+	CORNER=$* VIEW_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) STAGE_INPUT=$(BUILD)/final.odb \
+	    $(OPENROAD) flow/stages/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb
@@ -159,11 +180,22 @@ picture: $(BUILD)/place.odb
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/lef/*.lef)" \
 	    DEF=$(BUILD)/place.def $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/place.png
 
-# Every stage to GDS, then the whole sign-off and the project's own checks
-signoff: finish
-	signoff run signoff/zunyite_imd.toml
-	tests/run_scan_shift.sh $(BUILD)/final.odb
-	tests/run_fourstate.sh
+# Every stage to GDS and the hand-off views, then the whole sign-off and the project's own checks
+# RECORD=--record renews runs/signoff.csv from this run.
+RECORD :=
+signoff: views
+	@status=0; \
+	signoff run signoff/zunyite_imd.toml $(RECORD) || status=1; \
+	tests/run_scan_shift.sh $(BUILD)/final.odb || status=1; \
+	tests/run_fourstate.sh || status=1; \
+	$(MAKE) --no-print-directory check-routed || status=1; \
+	echo "signoff: own checks and sign-off done, status $$status"; \
+	exit $$status
+
+# Hold the routed design to the floorplan and scan targets
+check-routed: $(BUILD)/final.odb
+	FUNC_SDC=$(FUNC_SDC) STAGE_INPUT=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
+	    | tee $(LOGS)/check_routed.log
 
 # The flow's own checks, each on its bad inputs
 flow-tests: $(BUILD)/place.odb

@@ -55,8 +55,27 @@ rest, since the two drops add.
 Hand-off views
 --------------
 
-The hand-off views are the GDS, LEF, Liberty for the slow, typical and fast
-corners, the final netlist, SPEF for each corner and the constraints of both
-modes. They are written by the finish stage of the flow, which has not run to
-completion yet, so no view is released. The bank map and the macro placement
-are in :doc:`specification`.
+``make views`` writes the hand-off views into ``build/zunyite_imd/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - Layout with the standard cells and the nine SRAM macros merged in
+   * - ``zunyite_imd.lef``
+     - Abstract with the pins and the obstructions of Metal1 to Metal5
+   * - ``final.v``
+     - Final netlist, fill left out
+   * - ``zunyite_imd.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - Timing models of the functional mode, each written in a session with only its own corner loaded
+   * - ``zunyite_imd.spef``
+     - Parasitics of the routed block, from the kit's one set of extraction rules
+   * - ``zunyite_imd.func.sdc``, ``zunyite_imd.shift.sdc``
+     - Constraints of both modes
+
+The timing models are written without the ports' driving cell, which the
+model would otherwise add to every arc. The bank map and the macro placement
+are in :doc:`specification`. The withdrawn 512x64 macro is checked to be
+absent from the netlist, the LEF and the Liberty files as they are written.

@@ -46,7 +46,7 @@ set core_height [expr {[micron [$core dy]]}]
 set ratio [expr {$core_width / $core_height}]
 result outline [expr {abs($ratio - 2.0) < 0.01}] [format "core %.2f x %.2f um, ratio %.3f" $core_width $core_height $ratio]
 
-# Measure utilization as standard cells and macros over the core
+# Measure utilization as standard cells and macros over the core, fill left out
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -57,6 +57,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        continue
     } elseif {[$master getType] eq "CORE" || [string match CORE_* [$master getType]]} {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst

@@ -32,3 +32,35 @@ proc place_edge_pins {edge ports center pitch layer} {
     }
     puts "pins: [llength $ports] on the $edge edge around $center um"
 }
+
+# Cells between ports and their first registers, the registers included: forward from inputs,
+# backward from outputs
+proc port_cone {ports} {
+    set block [ord::get_db_block]
+    array set cone {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set nets [list $net]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[[$inst getMaster] isBlock] || [info exists cone([$inst getName])]} continue
+                    set cone([$inst getName]) $inst
+                    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
+                        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend next [$other getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lmap name [lsort [array names cone]] { set cone($name) }]
+}

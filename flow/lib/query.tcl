@@ -73,16 +73,11 @@ proc port_source {iterm} {
     return ""
 }
 
-# Whether a flop is the first stage of a reset synchronizer: its reset comes straight from
-# an input port and its D input is constant
+# Whether a flop is the first stage of a reset synchronizer: its D input comes straight from a
+# reset port
 proc is_sync_first_stage {inst} {
-    set reset [$inst findITerm RESET_B]
-    if {$reset eq "NULL"} { return 0 }
-    if {[port_source $reset] eq ""} { return 0 }
-    set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL"} { return 1 }
-    foreach iterm [$data getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {tie} [[[$iterm getInst] getMaster] getName]]} { return 1 }
-    }
-    return [expr {[$data getSigType] in {POWER GROUND}}]
+    global reset_ports
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} { return 0 }
+    return [expr {[port_source $data] in $reset_ports}]
 }

@@ -7,15 +7,18 @@ file mkdir $report_dir
 set ::clock_tree_built 1
 open_stage $::env(STAGE_INPUT)
 set_dont_use $layout_dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-source flow/zunyite_imd/eco.tcl
 
-# Fill the rows without decap cells and connect the fill to the grid
-filler_placement $fill_cells
-global_connect
+# Check the filled rows, the supplies and the macros
 check_placement -verbose
 check_supplies
 check_macros
+
+# Write the hand-off views before extraction, which drops the router's patches
+write_db $::env(STAGE_OUTPUT)
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+file mkdir $build_dir/views
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 
 # Report timing on the extracted wires at both corners
 extract_wires
@@ -27,17 +30,13 @@ tee -file $report -append [list report_worst_slack -max -digits 3]
 tee -file $report -append [list report_worst_slack -min -digits 3]
 tee -file $report -append -quiet [list report_checks -path_delay max -corner slow -group_path_count 3 -digits 3]
 tee -file $report -append -quiet [list report_checks -path_delay min -corner fast -group_path_count 3 -digits 3]
+tee -file $report -append -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
 
 # Report the static drop on each supply
 foreach {net volts} [list VDD $supply_volts VSS 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $volts
     analyze_power_grid -net $net -error_file $report_dir/ir_$net.rpt
 }
-
-# Write the hand-off views
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
-write_db $::env(STAGE_OUTPUT)
 
 # Stream out the GDS with the cells' and SRAMs' layouts
 set env(DEF) $build_dir/final.def

@@ -56,6 +56,43 @@ proc pack_cells {box targets} {
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 write_db $build_dir/place_global.odb
 
+# Move the pixel port's first registers and its ready logic beside the west pins, and fence them
+# The pins face the bank column, and global placement pulls these cells east of it, so that every
+# port path would cross the column. Each cell keeps its rank in y and spreads across the box, and
+# legalization then finds the sites. The box ends on a row edge, or the legalizer finds no site for
+# some cells (DPL-0017), and it holds no other cells.
+set port_cells [port_cone [ports_matching {pix_in_*}]]
+set port_area 0.0
+foreach inst $port_cells {
+    set port_area [expr {$port_area + [micron [[$inst getMaster] getWidth]] * [micron [[$inst getMaster] getHeight]]}]
+}
+set core [$block getCoreArea]
+set column [[lindex [find_banks] 0] getBBox]
+set port_x0 [micron [$core xMin]]
+set port_x1 [snap [expr {[micron [$column xMin]] - $halo}] $site_width]
+set port_height [expr {max($port_region_height, $port_area / $port_region_density / ($port_x1 - $port_x0))}]
+set port_y0 [snap [expr {([micron [$core yMin]] + [micron [$core yMax]] - $port_height) / 2}] $row_height]
+set port_height [snap $port_height $row_height]
+set port_box [list $port_x0 $port_y0 $port_x1 [expr {$port_y0 + $port_height}]]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ranked [lsort -integer -index 1 [lmap inst $port_cells { list $inst [lindex [$inst getLocation] 1] }]]
+set count [llength $ranked]
+set columns [expr {int(($port_x1 - $port_x0 - 10.0) / 10.0)}]
+set index 0
+foreach entry $ranked {
+    set inst [lindex $entry 0]
+    set x [expr {$port_x0 + 2.0 + 10.0 * ($index % $columns)}]
+    set y [expr {$port_y0 + $port_height * ($index + 0.5) / $count}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr index
+}
+set region [odb::dbRegion_create $block pixel_port]
+odb::dbBox_create $region {*}[lmap value $port_box { expr {round($value * $dbu)} }]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region pixel_port]
+foreach inst $port_cells { $group addInst $inst }
+puts [format "place: %d pixel port cells, %.0f um2, moved into %s" $count $port_area $port_box]
+
 # Pack each pair's 2:1 select into its channel under the bank pins that feed it
 # Every cell of a bit's select takes the x of the bank pins in its fan-in, so the bit turns east
 # only once. Detailed placement then legalizes around the packed cells, and the halo and mouth

@@ -12,22 +12,33 @@ open_stage $::env(STAGE_INPUT)
 set_dont_use $layout_dont_use
 
 # Keep signals on Metal2 to Metal5 and thin out the crowded lower layers
+# Metal3 keeps more than the stock half, because the mouths of the bank channels need it for the
+# select outputs, the write data and the addresses.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Route globally, then protect long nets against antenna damage
-# A few gcells at the bank column's channel mouths stay one track over, which is left to the
-# detailed router.
-global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+# The few gcells left over at the bank column's edges go to the detailed router, and the overflow
+# passes are capped because every antenna repair round reroutes with them.
+global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -congestion_iterations $congestion_iterations -verbose
 estimate_parasitics -global_routing
 unset_dont_use $antenna_diode
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# Fill the rows without decap cells before routing, so that the router sees the fill
+filler_placement $fill_cells
+global_connect
 
 # Route in detail
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/antenna.rpt
 
 write_db $::env(STAGE_OUTPUT)
+
+# Extract the routed wires for the ECO only after the database is written, since extraction drops
+# the router's patches
+extract_wires
+write_spef $build_dir/route.spef

@@ -264,9 +264,10 @@ read_constraints $func_sdc
 read_constraints $scan_sdc
 check_constraints
 
-# Legalize the tree and repair timing against it
+# Legalize the tree and repair slew, capacitance and timing against it
 legalize_placement
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 legalize_placement

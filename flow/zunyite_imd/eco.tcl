@@ -1,12 +1,75 @@
 # Zunyite-IMD timing ECO on the routed block
 
-# Time the routed wires
-extract_wires
+set block [ord::get_db_block]
 
-# Repair what routing left, touching only the nets that change
+# Time the wires as extracted after routing
+# Extraction here would drop the router's patches from the database that this stage writes.
+read_spef $build_dir/route.spef
+puts "eco: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note each cell's master and place, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_passes 3
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-legalize_placement
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+# Legalize new and resized cells around the untouched ones
+# The untouched cells are locked for the legalizer, so that their routing stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+filler_placement $fill_cells
+global_connect
+
+# Tear up the wires of every net on a new, resized or moved cell
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+puts "eco: $touched cells new, resized or moved"
 global_route -end_incremental
+
+# Route the torn nets, then repair antennas that the new wires break
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
+    puts "eco: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} break
+    unset_dont_use $antenna_diode
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 30
+    set_dont_use $antenna_diode
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+
+puts "eco: after repair, new wires estimated"
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -3,20 +3,23 @@
 # Design
 set design zunyite_imd
 set mode_lanes 5
+set reset_ports {rst_n axi_rst_n}
 set threads 8
-set build_dir build/zunyite_imd
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/zunyite_imd"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
 
 # Kit views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Released SRAM views, without the withdrawn macro
 set sram_dir build/kit/sram
 set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
 set withdrawn_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -80,6 +83,10 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* 
 set scan_band 40.0
 set channel_driver sg13g2_buf_8
 set max_displacement {1500 300}
+set port_region_height 120.0
+set port_region_density 0.5
+set setup_margin 0.0
+set hold_margin 0.04
 
 # Clock tree
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -95,16 +102,20 @@ set bank_clock_buffer sg13g2_buf_16
 set sram_clock_tolerance 0.1
 set bank_clock_lead 0.3
 array set axi_delay_cells {long sg13g2_dlygate4sd3_1 short sg13g2_buf_2}
-set hold_margin 0.04
-set setup_margin 0.0
 
 # Routing
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal3 Metal5}
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustment {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 15
 set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02
+set eco_antenna_rounds 3
 
 # Finishing
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set supply_volts 1.2
