@@ -160,6 +160,43 @@ pack_cells [dict get $geometry read] [lmap inst $reads { list $inst [lindex [dic
 puts "place: [llength [dict get $cone reads]] read-register and 3:1 select cells in [dict get $geometry read]"
 fence_neighbor_column $geometry $cone
 
+# Move each tie cell that drives only pins of one macro into the channel that those pins face
+# Global placement leaves these cells beside the column, so that their wires run in through the
+# channel mouths and need antenna diodes, which then find no site in the full channel.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie} [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+    }
+    set macros [lsort -unique [lmap load $loads { [$load getInst] getName }]]
+    if {[llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {$x + [micron [$box xCenter]] / [llength $loads]}]
+        set y [expr {$y + [micron [$box yCenter]] / [llength $loads]}]
+    }
+    set nearest ""
+    dict for {name strip} [dict get $geometry strip] {
+        lassign $strip x0 y0 x1 y1
+        set distance [expr {abs(($y0 + $y1) / 2 - $y)}]
+        if {$x >= $x0 && $x <= $x1 && ($nearest eq "" || $distance < [lindex $nearest 1])} {
+            set nearest [list $name $distance [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    if {$nearest eq "" || [lindex $nearest 1] > $channel} continue
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round([lindex $nearest 2] * $dbu)}]
+    [$block findGroup neighbor_[lindex $nearest 0]] addInst $inst
+    incr moved
+}
+puts "place: $moved macro tie cells moved into their channels"
+
 # Sort the flops into chains by clock
 set chains [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} { dict set chains $chain {} }

@@ -25,7 +25,7 @@ foreach {layer adjustment} $layer_adjustment {
 global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -congestion_iterations $congestion_iterations -verbose
 estimate_parasitics -global_routing
 unset_dont_use $antenna_diode
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
 # Fill the rows without decap cells before routing, so that the router sees the fill

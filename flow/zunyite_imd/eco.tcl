@@ -24,7 +24,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 1
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
 # Legalize new and resized cells around the untouched ones
-# The untouched cells are locked for the legalizer, so that their routing stays valid.
+# The untouched cells are locked for the legalizer, so that their routing stays valid. Buffers
+# that repair drops onto a bank may have to leave the column, hence the placement stage's reach.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 filler_placement $fill_cells
 global_connect
