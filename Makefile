@@ -173,12 +173,11 @@ fourstate:
 scan-shift: $(BUILD)/place.odb
 	tests/run_scan_shift.sh $(BUILD)/place.odb
 
-# Layout picture of the placed block
-picture: $(BUILD)/place.odb
-	STAGE_INPUT=$(BUILD)/place.odb DEF=$(BUILD)/place.def $(OPENROAD) flow/write_def.tcl
+# Layout picture of the routed block
+picture: $(BUILD)/final.odb
 	LEFS="$$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/lef/*.lef)" \
-	    DEF=$(BUILD)/place.def $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/place.png
+	    DEF=$(BUILD)/final.def WIDTH=800 $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.png
 
 # Every stage to GDS and the hand-off views, then the whole sign-off and the project's own checks
 # RECORD=--record renews runs/signoff.csv from this run.

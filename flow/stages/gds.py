@@ -13,7 +13,8 @@ config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(os.environ["DEF"], options)
-print(f"gds: read {os.environ['DEF']}, top {layout.top_cell().name}")
+top_name = layout.top_cell().name
+print(f"gds: read {os.environ['DEF']}, top {top_name}")
 
 # Replace each abstract with the kit's layout of that cell
 merge = pya.LoadLayoutOptions()
@@ -23,7 +24,7 @@ for path in os.environ["GDS_FILES"].split():
     print(f"gds: merged {path}")
 
 # Drop the library cells that the block does not use
-top = layout.top_cell()
+top = layout.cell(top_name)
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()

@@ -37,8 +37,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement -max_displacement $max_displacement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-filler_placement $fill_cells
-global_connect
 
 # Tear up the wires of every net on a new, resized or moved cell
 set touched 0
@@ -58,17 +56,16 @@ foreach inst [$block getInsts] {
 puts "eco: $touched cells new, resized or moved"
 global_route -end_incremental
 
-# Route the torn nets, then repair antennas that the new wires break
+# Fill the rows again
+# Antenna diodes are not added here: the rows around the bank pins are full, and with the other
+# cells held in place the legalizer finds no site for some of them (DPL-0036).
+filler_placement $fill_cells
+global_connect
+
+# Route the torn nets
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
-    puts "eco: antenna round $round, $violations nets over the ratio"
-    if {$violations == 0} break
-    unset_dont_use $antenna_diode
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin 30
-    set_dont_use $antenna_diode
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
+set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
+puts "eco: $violations nets over the antenna ratio after routing"
 
 puts "eco: after repair, new wires estimated"
 estimate_parasitics -global_routing

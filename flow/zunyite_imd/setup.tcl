@@ -114,7 +114,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
-set eco_antenna_rounds 3
 
 # Finishing
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
