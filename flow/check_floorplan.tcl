@@ -192,8 +192,14 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach {layer} [lsort -unique [lmap shape [$wire getShapes] { [$shape getTechLayer] getName }]] {
-        if {$layer in {TopMetal1 TopMetal2}} { lappend problems "[$net getName] routes on $layer" }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in {TopMetal1 TopMetal2}} {
+            lappend problems "[$net getName] routes on [$layer getName]"
+            break
+        }
     }
 }
 result layers [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "signals stay on Metal1 to Metal5, the grid ends on TopMetal1"}]

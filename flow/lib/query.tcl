@@ -47,7 +47,7 @@ proc find_flops {} {
     return $flops
 }
 
-# The input port that reaches a pin through buffers, inverters and clock gates
+# The input port that reaches a pin through buffers, inverters, delay cells and clock gates
 proc port_source {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
@@ -64,7 +64,7 @@ proc port_source {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {gcp} $master]} {
             set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $master]} {
             set iterm [$inst findITerm A]
         } else {
             return ""

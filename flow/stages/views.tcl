@@ -23,5 +23,5 @@ extract_wires
 if {$corner eq "typ"} { write_spef $view_dir/$design.spef }
 
 # Write the block's timing model for the chip's timing
-write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner $view_dir/$design.$corner.lib
 puts "views: wrote $view_dir/$design.$corner.lib"

@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 
 # Time the wires as extracted after routing
 # Extraction here would drop the router's patches from the database that this stage writes.
-read_spef $build_dir/route.spef
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -19,7 +20,7 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 

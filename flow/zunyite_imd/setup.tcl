@@ -114,6 +114,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
+set eco_slew_margin 20
+set eco_cap_margin 20
 
 # Finishing
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
