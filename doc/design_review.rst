@@ -19,7 +19,7 @@ that covers the fault and its state in this repository.
      - Serious
      - Pairs sent back to back: pair 1 fills the free half in cycles 130-259 but cannot start before 389, so its last beat leaves about 522 cycles after its first pixel (limit 410).
      - The ingest opens the window for the next pair in cycle ``S + 122`` (``S + 250`` with 12-cycle slots), and a pair starts five cycles after its last beat.
-     - Bench run ``workload`` checks every pair's latency and measures cycles per macroblock in the same run: 526 and 192 at five lanes (limits 538 and 192), on RTL. On the final netlist: not run yet.
+     - Bench run ``workload`` checks every pair's latency and measures cycles per macroblock in the same run: 526 and 192 at five lanes (limits 538 and 192). It passes on the RTL, the synthesized netlist and the final netlist of run R06 (sign-off bench and gatesim).
    * - DR-2
      - Serious
      - Two consecutive macroblocks of one context run as two singles: B's last block leaves about 652 cycles after A's first pixel.
@@ -34,7 +34,7 @@ that covers the fault and its state in this repository.
      - Serious
      - The worst neighbor bit travels about 1.45 mm to read registers drawn at bank 0's height and leaves about zero slack after the 5.24 ns access.
      - The 3:1 select, read registers and ``pred_gen`` sit level with channel 1, so the worst path is about 1.1 mm. The budget is derived from Liberty figures in :doc:`specification`. Earlier bank clocks are the reserve.
-     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst), and by 0.039 ns after the clock tree with the banks clocked 0.25-0.28 ns early (runs/r04_clock_tree.rst). Not yet repeated with extracted parasitics.
+     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst), and by 0.039 ns after the clock tree with the banks clocked 0.25-0.28 ns early (runs/r04_clock_tree.rst). After routing, sign-off's extraction of run R06 has 33 of the 128 read registers missing by up to 0.43 ns, so the budget does not hold on the routed wires yet (runs/r06_first_full_run.rst).
    * - DR-5
      - Serious
      - A context's macroblock is B of one pair and its successor A of the next. One context word held the corner and block 15's mode, written after cycle 254, while the successor needs it in cycle 256.
@@ -74,7 +74,7 @@ that covers the fault and its state in this repository.
      - Minor
      - With the divider outside the block, ``axi_clk`` would shift at 12.5 MHz while the constraints say 25 MHz.
      - The integration notes require the chip to bypass its divider in test mode.
-     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns on the placed database and passes. Not yet run on the final netlist.
+     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns and passes on the placed database and on the routed database of run R06.
 
 Second review
 -------------
@@ -110,7 +110,7 @@ Each has a directed test or a constraint, run on the design as it stands.
      - Serious
      - ``axi_rst_n`` falls alone just before a ``clk`` edge. The command register clears asynchronously inside the setup window of the ``clk`` flops that sample it, so they can go metastable, and no timing check sees it.
      - Both resets pass their synchronizer on assertion as well as release. Every clear pin is then driven from a flop of its domain, so recovery, removal and clear-to-output paths into the other domain are timed like any other path.
-     - Fixed. Every bench run models both synchronizers at the ports and fails if a domain enters reset other than at its own clock edge. Runs ``core_reset`` and ``axi_reset`` drop each reset alone in mid-traffic. Timing of the clear paths is part of the sign-off slack check.
+     - Fixed. Every bench run models both synchronizers at the ports and fails if a domain enters reset other than at its own clock edge. Runs ``core_reset`` and ``axi_reset`` drop each reset alone in mid-traffic. In run R06 sign-off times the clear paths: recovery and removal pass at every corner, the worst recovery by 1.19 ns.
    * - DR-17
      - Serious
      - ``rst_n`` is low and ``axi_rst_n`` high. A ``CONTROL`` write is taken and answered OKAY, but its command reaches a core held in reset and is lost.
@@ -120,4 +120,4 @@ Each has a directed test or a constraint, run on the design as it stands.
      - Minor
      - The chip delivers ``axi_clk`` 150 ps after ``clk`` through its divider. A ``clk`` to ``axi_clk`` path that signed off at zero hold slack fails by 100 ps, and the chip team has no skew figure to meet.
      - The integration notes limit the skew between the two clock pins to 0.10 ns either way, and the functional constraints add it to the uncertainty of the paths between the clocks: 0.35 ns setup and 0.15 ns hold.
-     - Fixed in ``flow/constraints/zunyite_imd.func.sdc``. Sign-off times every path between the clocks with the larger uncertainty.
+     - Fixed in ``flow/constraints/zunyite_imd.func.sdc``. Sign-off times every path between the clocks with the larger uncertainty, and in run R06 none of them misses.

@@ -52,6 +52,15 @@ chip's grid, which joins the block from above. The block's own static IR drop
 budget is part of the 2.5% per rail of the product; the chip's grid takes the
 rest, since the two drops add.
 
+Timing
+------
+
+The block is one level with no hardened block inside it, so its sign-off
+timing is flat already and no timing across a hierarchy needs checking here.
+At the chip, the block is timed by its Liberty views. The clock pins' skew
+limit under Clocks is the one figure that you must hold outside the block for
+the paths between its two clocks.
+
 Hand-off views
 --------------
 

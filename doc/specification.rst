@@ -567,6 +567,20 @@ therefore uses five lanes: 192 cycles per macroblock, which carries sixteen
 D1 streams or two 1080p30 streams. The RTL keeps nine lanes as a parameter
 value that simulates correctly but is not closed.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 099fd4a, with five lanes. Its synthesis gives
+47,163 cells and 640,759 um2 of standard cells (44,740 cells without buffers
+and ties). With the scan flops swapped in, the floorplan stage counts 50,853
+cells and 725,448 um2, and the outline follows from the rule below:
+
+``core area = (725,448 x 1.15 + 776,689) / 0.53 = 3,039,536 um2``
+
+With the width twice the height and rows of 3.78 um, that is a core of
+2,464.80 x 1,232.28 um. Later changes to the block are made as ECOs on the
+routed database, and the outline stays as it is.
+
 Floorplan
 ---------
 

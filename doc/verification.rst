@@ -444,6 +444,16 @@ passes. To see the check fail, remove the reset of ``run_q`` in ``axi_regs``
 from a copy of the RTL in ``build/`` and pass the copy with ``--rtl``.
 ``pix_in_ready`` is then unknown from the release of ``rst_n`` on.
 
+Netlists
+--------
+
+Sign-off's gate-level check runs all twelve bench runs on the synthesized and
+on the final netlist, from three random starts and from all ones. In run R06
+every run passed on both, so both fixed latencies (526 and 18 cycles) and the
+throughput hold on the final netlist. The four-state check was run on the RTL
+only. The scan shift simulation (``tests/run_scan_shift.sh``) shifted all
+eight chains of the routed R06 database with both clocks at 40 ns and passed.
+
 Coverage and mutants
 --------------------
 

@@ -113,5 +113,22 @@ stopped:
 
 A region adjustment of Metal3 over the channels was tried first and made it
 worse (593 overflows across the column's edges), so it was dropped. With
-Metal3 at 0.4 everywhere, global routing has no overflow, and antenna repair
-inserted 236 diodes.
+Metal3 at 0.4 everywhere the placement without the fence routed globally
+without overflow. The fenced placement of 099fd4a still left 9 overflows at
+channel 1's east mouth, and 7 with Metal3 at 0.3. Antenna repair then could
+not place two diodes (``DPL-0036``). Both diodes sat on wires from tie cells
+to pins of bank 3, and the tie cells lay west and east of the column:
+
+::
+
+   ANTENNA_107 at 459.69 541.28
+     u_nbr_store.u_bank3.u_macro_4473 sg13g2_tiehi 89.28 532.98
+   ANTENNA_108 at 670.89 541.28
+     u_nbr_store.u_bank3.u_macro_4488 sg13g2_tiehi 1000.32 559.44
+
+1,440 tie cells drive SRAM pins (bit masks, test inputs and ``A_DLY``). The
+placement stage now moves every tie cell that drives pins of one macro into
+the channel that the pins face. Their wires no longer pass the mouths, and
+global routing has no overflow (Metal3 at 0.3). Antenna repair then inserted
+186, 27, 8, 7 and 7 diodes in five rounds, and 28 nets still broke the rule
+after detailed routing, which took 2,018 s for the whole stage.
