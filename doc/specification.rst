@@ -578,7 +578,8 @@ cells and 725,448 um2, and the outline follows from the rule below:
 ``core area = (725,448 x 1.15 + 776,689) / 0.53 = 3,039,536 um2``
 
 With the width twice the height and rows of 3.78 um, that is a core of
-2,464.80 x 1,232.28 um. Later changes to the block are made as ECOs on the
+2,464.80 x 1,232.28 um, which the floorplan puts on the site grid as
+2,464.32 x 1,232.28 um. Later RTL changes go in as ECOs on the
 routed database, and the outline stays as it is.
 
 Floorplan

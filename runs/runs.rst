@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner
-with 5% derates and 250 ps uncertainty. Area is standard-cell area. The
-commit column gives the RTL the run used; the placement runs used the flow
-scripts as committed with this table.
+One row for each run that decided something. Setup is at the slow corner
+with 5% derates and 250 ps uncertainty, hold at the worst corner. Up to R05
+the figures rest on placement parasitics, and R06 is sign-off's own
+extraction. Area is standard-cell area. The commit column gives the RTL the
+run used, and the flow's commit where it matters.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,53 @@ scripts as committed with this table.
      - not run
      - 843,368
      - r04_clock_tree.rst
+   * - R05 region adjustment trial
+     - d241658 (RTL)
+     - global route
+     - 
+     - 
+     - 
+     - 593
+     - not run
+     - 
+     - r05_pixel_port_fence.rst
+   * - R05 no fence
+     - 8e6571c (RTL)
+     - global route (antenna repair stopped)
+     - -0.265 after the tree
+     - 
+     - +0.029
+     - 20
+     - not run
+     - 
+     - r05_pixel_port_fence.rst
+   * - R05 fence
+     - 099fd4a (RTL)
+     - clock tree
+     - -0.073
+     - 
+     - +0.030
+     - 9
+     - not run
+     - 
+     - r05_pixel_port_fence.rst
+   * - R06
+     - 8286482 (flow), 099fd4a (RTL)
+     - GDS, whole sign-off
+     - -3.443
+     - -30.09
+     - -0.045
+     - 0
+     - 0
+     - 825,813
+     - r06_first_full_run.rst
+   * - R07 second ECO round
+     - by hand on R06
+     - ECO, finish
+     - -1.948 (flow extraction)
+     - -17.99
+     - -0.125
+     - 
+     - not run
+     - 
+     - r06_first_full_run.rst

@@ -9,45 +9,55 @@ neighbors are ready in time. The block is closed as one flat hardened macro,
 `zunyite_imd`, in IHP SG13G2 at 133 MHz, with nine SRAM macros on the SRAM
 release that withdraws the 512x64 macro.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The full design is placed (R03) and has clock
-trees (R04). Routing stopped after global routing, and extraction and the
-whole sign-off run have not been done yet. The RTL is not frozen. Open items
-are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at 099fd4a (five lanes).
+Run R06 took the full design through every stage to GDS and the whole
+sign-off, with the flow of 8286482. Sign-off's verdict was SIGNOFF FAIL: 24
+checks passed, antenna, slack, clocks and electrical failed, and the goals are
+open. Function, equivalence, crossings, structure, placement, routing, grid,
+macros, power, static IR drop, DRC and LVS pass, and the bench passes on the
+final netlist with both fixed latencies.
+Setup misses at the neighbor banks' pins and read registers, and slew,
+capacitance, fanout, clock slew and antenna limits are missed. Every miss is
+listed with its figure in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 7.5 ns at slow, 1.08 V, 125 C, with 5% OCV and 250 ps uncertainty | -0.203 ns WNS, -1.342 ns TNS after placement, ideal clocks | R03, `runs/r03_pixel_port_decision.rst` |
-| Neighbor read, bank to read register | met at slow corner | +0.134 ns worst of 384 paths, ideal clocks | R03 |
-| Core clock after the clock tree | as above | -0.635 ns WNS, -19.0 ns TNS; hold +0.039 ns; placement parasitics | R04, `runs/r04_clock_tree.rst` |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | -3.443 ns WNS, -30.09 ns TNS, 65 of 10,449 endpoints: bank address and write-enable pins, 33 of 128 bank read registers, quantizer residuals | R06, sign-off |
+| Hold | met at fast, 50 ps uncertainty | -0.044 ns at fast, 5 scan-path endpoints | R06, sign-off |
+| `axi_clk` | 15 ns, synchronous to `clk`, 0.10 ns port skew added to the uncertainty between the clocks | met | R06, sign-off |
+| Scan shift mode | 25 MHz | setup met, hold -0.044 ns as above | R06, sign-off |
+| West pixel stream | input 3.0 ns, ready output 3.0 ns | +1.853 ns worst (`pix_in_ready`) | R06, sign-off |
+| East coefficient stream | output 3.0 ns | +3.286 ns | R06, sign-off |
+| East reconstructed-pixel stream | output 3.8 ns | +2.419 ns | R06, sign-off |
+| AXI4-Lite | input and output 7.5 ns | +1.279 ns | R06, sign-off |
+| Static IR drop | 2.5% per rail | 0.089% (1.07 mV) at 20.1 mW of workload power | R06, sign-off |
+| DRC and LVS | clean | clean, SRAMs as the kit's black boxes, density not checked | R06, sign-off |
 | Throughput | 128 cycles per macroblock with nine lanes, 192 with five | 192 (five lanes) | sign-off bench, `+test=workload` |
-| Pair latency | 410 cycles with nine lanes, 538 with five | 526 | sign-off bench, `+test=workload` |
-| Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18 | sign-off bench, `+test=workload` |
-| Size | about 32,000 instances planned | 45,734 cells without buffers and ties (five lanes) | R01, `runs/r01_first_synthesis.rst` |
-| Utilization | 53% at RTL freeze | 51.6% after placement (outline derived from synthesis, not frozen) | R03 |
+| Pair latency | 410 cycles with nine lanes, 538 with five | 526, on RTL and on both netlists | sign-off bench and gatesim |
+| Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18, on RTL and on both netlists | sign-off bench and gatesim |
+| Size | about 32,000 instances planned | 47,163 cells, 44,740 without buffers and ties (five lanes) | synthesis of 099fd4a |
+| Utilization | 53% at RTL freeze | 52.8% routed, core 2,464.32 x 1,232.28 um | R06, `make check-routed` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants |
-| Setup and hold at slow and fast, both modes, extracted | no violation | not run | |
-| Static IR drop | 2.5% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
+| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,829 flops | R06, `tests/run_scan_shift.sh` |
 
 The three cycle goals of the locked limits are the nine-lane figures. The
 first synthesis chose five lanes (design review DR-7), so they stand in
-`signoff/pending` with the five-lane figures that are met. Timing figures
-rest on the kit's SRAM Liberty views and placement parasitics, so they are
-estimates until the routed block is extracted.
+`signoff/pending` with the five-lane figures, which are met. SRAM timing
+comes from the kit's slow, typical and fast Liberty views of the macros.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `zunyite_imd` |
-| `tb/` | Self-checking testbench `zunyite_imd_tb` |
+| `tb/` | Self-checking testbench `zunyite_imd_tb` and unit tests |
 | `model/` | Reference model and the generator of the bench vectors |
-| `tests/cases/` | Generated bench vectors and the bad inputs for the project's own checks |
+| `tests/` | The project's own checks, generated bench vectors and bad inputs in `tests/cases/` |
 | `flow/` | Tcl flow: `lib/` procedures, `zunyite_imd/` block settings, `stages/` stage scripts, constraints |
 | `signoff/` | Sign-off configuration, locked limits and pending items |
 | `doc/` | Specification, interface, integration notes, design review, verification |
@@ -63,23 +73,28 @@ and `signoff`, the sign-off command, which judges every result. Only a
 ## Use
 
 ```
-make test        # what CI runs: model, sign-off function checks, flow through placement, early sign-off
+make test        # what CI runs: model, sign-off function checks, flow through placement, early sign-off, four-state run
 make place       # synthesis, floorplan, power grid, scan chains, placement
-make scan-shift  # shift all eight chains of the placed database
+make route       # clock trees, global and detailed routing
+make eco         # timing ECO on the routed database
+make finish      # checks, netlist, DEF, LEF, SPEF and GDS
+make views       # hand-off views, one timing model per corner
+make signoff     # every stage, the views, the whole sign-off and the project's own checks
 make flow-tests  # the flow's own checks, each on its bad inputs
-make signoff     # every stage to GDS, then the whole sign-off and the project's own checks
 ```
 
 Build products go to `build/`. Make a link from `build` to a folder on a
 large disk before the first run if you like. Each stage saves a database and
-is redone only when the content of its inputs changes.
+is redone only when the content of its inputs changes. `THREADS` sets the
+thread count of every OpenROAD stage (8 by default), so that runs repeat.
 
 ## Open items
 
-- After the clock tree, 43 of 49 failing endpoints start at `pix_in_valid`: the port budgets count from a mean clock arrival of 2.83 ns, and the paths into `u_ingest` and `u_nbr_store.bank_enable_q` lose about 0.28 ns to the derates on both latencies (R04).
-- Global routing left 15 overflows at the bank column's channel mouths, and antenna repair stopped on six diodes that could not be legalized. Detailed routing, fill, GDS and the ECO stage have scripts but have not run.
-- Liberty slew limits are missed at bank `A_DIN` pins and at three clock-gate enables in `u_nbr_store`.
-- The whole sign-off (`make signoff`) has not run; no timing is extracted, no hold is checked at the fast corner.
-- The worst placed path runs from `pix_in_valid` through the early start of the first neighbor reads into `u_nbr_store.bank_enable_q` (-0.203 ns with ideal clocks).
+- Setup at the slow corner (R06): the select at the bank pins that picks a read or a staged write is driven by one flag in the pixel-port fence, and its wires to the three channels reach the SRAM pins with up to 1.8 ns of slew, where the SRAMs' setup time grows to 2.3 ns. The bank read registers miss by up to 0.43 ns after extraction, against +0.3 ns before routing. The next round repeats the flag beside each channel and re-balances the read path.
+- Slew at the bank write-data pins (up to 2.7 ns against 0.6 ns), 242 fF at the context memory's outputs (limit 64 fF), and gated clock trees whose first buffer drives 32 sinks (limit 8). A second ECO round with extracted wires and margins took WNS only to -1.95 ns (R07), so these need placement and clock-tree changes.
+- 196 ports reach logic without a buffer, because the flow inserts no port buffers (sign-off's `port_buffers` item).
+- Clock slew at 9 register clock pins in `u_nbr_store` (300 ps against 150 ps at typical), 49 nets over the antenna ratio after the ECO, and 5 scan-path hold misses of up to 0.044 ns.
+- The floorplan check finds 59 of 699 cells of the 2:1 select paths outside their channels on the routed database.
 - The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
-- RTL freeze is not declared; the outline is derived from each synthesis until then.
+- R06 was run from a copy of the working tree whose build inputs equal commit 8286482, with stages restarted by content hash as their scripts were fixed. `make signoff` has not been run in one go from a clean checkout.
+- The floorplan check's routing-layer test was rewritten for routed wires, and it has not been seen to fail on a bad routed database.
