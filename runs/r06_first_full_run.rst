@@ -64,7 +64,10 @@ power, static IR drop (0.089%), routing, DRC and LVS. These failed:
    FAIL  electrical port_buffers: 196 ports meet logic with no buffer or pad between
 
 Every miss now stands in ``signoff/pending`` with its figure. The run itself
-read the earlier list, which held only the three goals.
+read the earlier list, which held only the three goals. The four failed
+checks and the goals were run again on the same layout with the new list
+(``--only antenna,slack,clocks,electrical,goals``), and each of them reads
+OPEN.
 
 Causes
 ------

@@ -20,7 +20,8 @@ macros, power, static IR drop, DRC and LVS pass, and the bench passes on the
 final netlist with both fixed latencies.
 Setup misses at the neighbor banks' pins and read registers, and slew,
 capacitance, fanout, clock slew and antenna limits are missed. Every miss is
-listed with its figure in `signoff/pending` and below.
+listed with its figure in `signoff/pending` and below, and a rerun of the
+failed checks on the same layout reads OPEN for each of them.
 
 ## Targets and results
 
