@@ -94,7 +94,9 @@ passes on all eight chains (230,627 bits on chain 7), and the floorplan check
 finds utilization 52.8% against 53%, every macro, halo, mouth, pin and the
 read box in place, but 59 of 699 cells of the 2:1 select paths outside their
 channels. Its routing-layer test stopped on an unknown method the first time
-it met routed wires and was rewritten.
+it met routed wires. It now reads each wire with a decoder, and it fails as it
+should on a placed copy that has a signal wire on TopMetal1
+(``tests/cases/odb_topmetal1_signal.tcl``).
 
 Second ECO round (R07)
 ----------------------

@@ -53,6 +53,7 @@ expect_fail tests/cases/odb_select_astray.tcl selects
 expect_fail tests/cases/odb_read_astray.tcl read_registers
 expect_fail tests/cases/odb_pin_south.tcl pins
 expect_fail tests/cases/odb_topmetal2_strap.tcl layers
+expect_fail tests/cases/odb_topmetal1_signal.tcl layers
 expect_fail tests/cases/odb_broken_chain.tcl chains
 
 if [ "$failures" -ne 0 ]; then

@@ -98,4 +98,3 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 - The floorplan check finds 59 of 699 cells of the 2:1 select paths outside their channels on the routed database.
 - The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
 - R06 was run from a copy of the working tree whose build inputs equal commit 8286482, with stages restarted by content hash as their scripts were fixed. `make signoff` has not been run in one go from a clean checkout.
-- The floorplan check's routing-layer test was rewritten for routed wires, and it has not been seen to fail on a bad routed database.
