@@ -47,6 +47,20 @@ proc neighbor_geometry {read_area} {
     return $geometry
 }
 
+# The channel strip whose x range holds a point and whose middle lies nearest to it in y, as
+# {name distance middle}, or an empty list
+proc nearest_strip {geometry x y} {
+    set nearest {}
+    dict for {name strip} [dict get $geometry strip] {
+        lassign $strip x0 y0 x1 y1
+        set distance [expr {abs(($y0 + $y1) / 2 - $y)}]
+        if {$x >= $x0 && $x <= $x1 && (![llength $nearest] || $distance < [lindex $nearest 1])} {
+            set nearest [list $name $distance [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    return $nearest
+}
+
 # The cells from the banks' read data to the first registers: one pair's 2:1 select, then the
 # cells that mix pairs (the 3:1 select) and the read registers. Buffers are passed through and
 # listed apart, since repair places them along the wires.

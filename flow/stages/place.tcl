@@ -182,20 +182,63 @@ foreach inst [$block getInsts] {
         set x [expr {$x + [micron [$box xCenter]] / [llength $loads]}]
         set y [expr {$y + [micron [$box yCenter]] / [llength $loads]}]
     }
-    set nearest ""
-    dict for {name strip} [dict get $geometry strip] {
-        lassign $strip x0 y0 x1 y1
-        set distance [expr {abs(($y0 + $y1) / 2 - $y)}]
-        if {$x >= $x0 && $x <= $x1 && ($nearest eq "" || $distance < [lindex $nearest 1])} {
-            set nearest [list $name $distance [expr {($y0 + $y1) / 2}]]
-        }
-    }
-    if {$nearest eq "" || [lindex $nearest 1] > $channel} continue
+    set nearest [nearest_strip $geometry $x $y]
+    if {![llength $nearest] || [lindex $nearest 1] > $channel} continue
     $inst setLocation [expr {round($x * $dbu)}] [expr {round([lindex $nearest 2] * $dbu)}]
     [$block findGroup neighbor_[lindex $nearest 0]] addInst $inst
     incr moved
 }
 puts "place: $moved macro tie cells moved into their channels"
+
+# Drive the pins that each channel's macros share from a buffer in that channel
+# An address or write-data net reaches all three bank channels, and its pins lie up to 780 um
+# inside them. Left to repair, the net is buffered at the channel mouths, and its routed wires
+# along the channels gave the SRAM pins up to 2.7 ns of slew. A buffer above the pins keeps each
+# channel's stub short, and repair then sizes only the trunk to the channels.
+set macros [concat [find_banks] [list [find_inst $context_master u_nbr_store.u_ctx_mem.u_macro]]]
+set loads [dict create]
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq "" || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        set nearest [nearest_strip $geometry [micron [$box xCenter]] [micron [$box yCenter]]]
+        if {![llength $nearest] || [lindex $nearest 1] > $channel} continue
+        dict lappend loads [list [$net getName] [lindex $nearest 0] [lindex $nearest 2]] $iterm
+    }
+}
+set index 0
+dict for {key pins} $loads {
+    lassign $key net_name strip middle
+    set x 0.0
+    foreach iterm $pins { set x [expr {$x + [micron [[$iterm getBBox] xCenter]] / [llength $pins]}] }
+    set name channel_input_$index
+    set buffer [insert_buffer -buffer_cell $channel_input_buffer -net [get_nets $net_name] \
+        -load_pins [lmap iterm $pins { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+        -location [list $x $middle] -buffer_name $name -net_name ${name}_net]
+    [$block findGroup neighbor_$strip] addInst [$block findInst [get_full_name $buffer]]
+    incr index
+}
+puts "place: $index macro input nets get a $channel_input_buffer in each channel they reach"
+
+# Drive each context memory output from a strong buffer in its channel
+set context [find_inst $context_master u_nbr_store.u_ctx_mem.u_macro]
+set index 0
+foreach iterm [$context getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set nearest [nearest_strip $geometry [micron [$box xCenter]] [micron [$box yCenter]]]
+    set name context_output_$index
+    set buffer [insert_buffer -buffer_cell $channel_driver -net [get_nets [[$iterm getNet] getName]] \
+        -location [list [micron [$box xCenter]] [lindex $nearest 2]] -buffer_name $name -net_name ${name}_net]
+    [$block findGroup neighbor_[lindex $nearest 0]] addInst [$block findInst [get_full_name $buffer]]
+    incr index
+}
+puts "place: $index context memory outputs get a $channel_driver in their channel"
 
 # Sort the flops into chains by clock
 set chains [dict create]
@@ -279,6 +322,28 @@ foreach entry $listing {
     foreach name $names { puts $stream "  $name" }
 }
 close $stream
+
+# Buffer every port that switches, and keep the pixel port's buffers in its fence
+# buffer_ports skips inputs that the constraints hold by case analysis (test_mode), so each input
+# still without a buffer of its own gets one here.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list [micron [$box xCenter]] [micron [$box yCenter]]] \
+        -buffer_name port_buffer_$buffered -net_name port_buffer_net_$buffered
+    puts "place: [$bterm getName] buffered by hand"
+    incr buffered
+}
+foreach port [ports_matching {pix_in_*}] {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] { [$block findGroup pixel_port] addInst [$iterm getInst] }
+}
 
 # Repair wires and legalize
 estimate_parasitics -placement

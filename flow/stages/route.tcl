@@ -33,8 +33,7 @@ filler_placement $fill_cells
 global_connect
 
 # Route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-check_antennas -report_file $report_dir/antenna.rpt
+route_with_antenna_repair $report_dir/route_drc.rpt $report_dir/antenna.rpt
 
 write_db $::env(STAGE_OUTPUT)
 

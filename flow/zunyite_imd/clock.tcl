@@ -63,59 +63,84 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Split the leaf nets whose far registers see a slow clock edge
-# The tree builder stops dividing a gated branch at eight sinks however far apart they are, and
-# several branches in u_nbr_store run along the whole bank column. Each group of nearby registers
-# on such a net gets a buffer of its own.
+# Split clock nets that drive more than eight pins, or whose far registers see a slow edge
+# The tree builder leaves up to 32 leaf buffers on the first buffer behind a clock gate, and it
+# stops dividing a gated branch at eight sinks however far apart they are, while several branches
+# in u_nbr_store run along the whole bank column. One leaf drove registers 650 um away, whose
+# routed clock slew was 0.41 ns. Each group of nearby pins on such a net gets a buffer of its own,
+# and the new nets are visited again until every clock net drives eight pins.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads {}
-    set slow 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} { set loads {}; break }
-        lappend loads $iterm
-        set pin [get_pins [[$iterm getInst] getName]/CLK]
-        if {[get_property $pin slew_max] > $cts_leaf_slew} { set slow 1 }
-    }
-    if {!$slow || [llength $loads] < 2} continue
-    set sorted [lsort -command {apply {{a b} {
-        lassign [[$a getInst] getLocation] ax ay
-        lassign [[$b getInst] getLocation] bx by
-        expr {$ay == $by ? $ax - $bx : $ay - $by}
-    }}} $loads]
-    set groups {}
-    set group {}
-    foreach iterm $sorted {
-        lassign [[$iterm getInst] getLocation] x y
-        if {[llength $group]} {
-            lassign [[[lindex $group 0] getInst] getLocation] x0 y0
-            if {[llength $group] >= $cts_cluster_size || abs($x - $x0) + abs($y - $y0) > $cts_leaf_span * $dbu} {
-                lappend groups $group
-                set group {}
+set nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else continue }]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set loads {}
+        set slow 0
+        set leaf 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                continue
+            }
+            if {[get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max] > $cts_leaf_slew} { set slow 1 }
+            if {$driver ne ""} {
+                lassign [$driver getLocation] dx dy
+                lassign [[$iterm getInst] getLocation] x y
+                if {abs($x - $dx) + abs($y - $dy) > $cts_leaf_span * $dbu} { set slow 1 }
             }
         }
-        lappend group $iterm
-    }
-    lappend groups $group
-    foreach group $groups {
-        set x 0.0
-        set y 0.0
-        foreach iterm $group {
-            lassign [[$iterm getInst] getLocation] ix iy
-            set x [expr {$x + $ix / double($dbu) / [llength $group]}]
-            set y [expr {$y + $iy / double($dbu) / [llength $group]}]
+        if {[llength $loads] <= $cts_cluster_size && !($leaf && $slow && [llength $loads] >= 2)} continue
+        set span [expr {$leaf ? $cts_leaf_span : Inf}]
+        set sorted [lsort -command {apply {{a b} {
+            lassign [[$a getInst] getLocation] ax ay
+            lassign [[$b getInst] getLocation] bx by
+            expr {$ay == $by ? $ax - $bx : $ay - $by}
+        }}} $loads]
+        set groups {}
+        set group {}
+        foreach iterm $sorted {
+            lassign [[$iterm getInst] getLocation] x y
+            if {[llength $group]} {
+                lassign [[[lindex $group 0] getInst] getLocation] x0 y0
+                if {[llength $group] >= $cts_cluster_size || abs($x - $x0) + abs($y - $y0) > $span * $dbu} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $iterm
         }
-        set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/CLK }]
-        insert_buffer -buffer_cell $cts_leaf_buffer -net [get_nets [$net getName]] -load_pins $pins \
-            -location [list $x $y] -buffer_name clock_leaf_$split -net_name clock_leaf_net_$split
-        incr split
+        lappend groups $group
+        foreach group $groups {
+            set x 0.0
+            set y 0.0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] ix iy
+                set x [expr {$x + $ix / double($dbu) / [llength $group]}]
+                set y [expr {$y + $iy / double($dbu) / [llength $group]}]
+            }
+            set pins [lmap iterm $group { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+            set buffer [insert_buffer -buffer_cell [expr {$leaf ? $cts_leaf_buffer : $cts_split_buffer}] \
+                -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list $x $y] -buffer_name clock_leaf_$split -net_name clock_leaf_net_$split]
+            [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+            incr split
+        }
+        if {[llength $groups] > $cts_cluster_size} {
+            if {!$leaf} { error "clock: [$net getName] still drives [llength $groups] buffers" }
+            lappend next $net
+        }
     }
+    estimate_parasitics -placement
+    set nets $next
 }
-estimate_parasitics -placement
-puts "clock: $split leaf buffers added on slow leaf nets"
+puts "clock: $split buffers split clock nets"
 
 # Sort the flops by clock
 set core_flops {}
@@ -133,23 +158,52 @@ foreach inst [dict get [neighbor_read_cone] reads] {
 set read_latency [mean_flop_arrival $read_flops]
 puts [format "clock: clk mean %.3f ns, %d bank read registers %.3f ns" $core_latency [llength $read_flops] $read_latency]
 
-# Hang the SRAM clock pins from buffers on the register tree
+# Find the leaf buffers that clock the pixel port's registers, and their delay to the registers
+# The fence lies at the far west end of the register tree, where the clock came 0.55 ns after the
+# mean, past sign-off's window for port registers (0.5 ns with macros). These leaf buffers are
+# hung below from a tap that meets the mean, like the SRAMs.
+set port_leaves [dict create]
+set port_flops {}
+foreach inst [port_cone [ports_matching {pix_in_*}]] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    lappend port_flops $inst
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { dict set port_leaves [[$iterm getInst] getName] [$iterm getInst] }
+    }
+}
+set leaf_inputs 0.0
+dict for {name inst} $port_leaves {
+    set leaf_inputs [expr {$leaf_inputs + [clock_arrival [$inst findITerm A]] / [dict size $port_leaves]}]
+}
+set port_leaf_delay [expr {[mean_flop_arrival $port_flops] - $leaf_inputs}]
+puts [format "clock: %d pixel port registers at %.3f ns on %d leaf buffers" [llength $port_flops] \
+    [mean_flop_arrival $port_flops] [dict size $port_leaves]]
+
+# Hang the SRAM clock pins and the pixel port's leaf buffers from buffers on the register tree
 # That is the tree of the free flops, which the tree builder roots at clk_regs. The six banks share
 # one strong buffer in channel 1, whose net runs up the column past every bank pin. The other SRAMs
 # get a buffer each, in the channel that their pins face.
-set taps [ungated_tree_nets [$block findNet clk_regs]]
+set taps {}
+foreach tap [ungated_tree_nets [$block findNet clk_regs]] {
+    if {![dict exists $port_leaves [[[lindex $tap 1] getInst] getName]]} { lappend taps $tap }
+}
 set groups [dict create]
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
     set group [expr {[[$inst getMaster] getName] eq $bank_master ? "banks" : [$inst getName]}]
     dict lappend groups $group $iterm
 }
+dict for {name inst} $port_leaves {
+    set input [$inst findITerm A]
+    $input disconnect
+    dict lappend groups pixel_port $input
+}
 set hung {}
 set index 0
 dict for {group pins} $groups {
     set cell [expr {$group eq "banks" ? $bank_clock_buffer : $sram_clock_buffer}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] sram_clock_buffer_$index]
-    set net [odb::dbNet_create $block sram_clock_net_$index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hung_clock_buffer_$index]
+    set net [odb::dbNet_create $block hung_clock_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     set x 0
@@ -161,7 +215,7 @@ dict for {group pins} $groups {
     }
 
     # Move a single macro's buffer off the macro into the channel that its pins face
-    if {$group ne "banks"} {
+    if {$group ne "banks" && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
         set macro [[[lindex $pins 0] getInst] getBBox]
         if {$y - [$macro yMin] < [$macro yMax] - $y} {
             set y [expr {[$macro yMin] - round(($halo + $row_height) * $dbu)}]
@@ -182,13 +236,17 @@ dict for {group pins} $groups {
     $buffer setLocation [lindex $spot 0] [lindex $spot 1]
     $buffer setPlacementStatus PLACED
 
-    set target [expr {$group eq "banks" ? $read_latency - $bank_clock_lead : $core_latency}]
+    switch $group {
+        banks { set target [expr {$read_latency - $bank_clock_lead}] }
+        pixel_port { set target [expr {$core_latency - $port_leaf_delay}] }
+        default { set target $core_latency }
+    }
     lappend hung [dict create group $group pins $pins buffer $buffer target $target hang 0.3 done 0]
     incr index
 }
 
 # Place the taps, then correct the buffer delay guess from the result and move the taps that missed
-# Each tap net takes one SRAM buffer at most, so that no tree net gets much extra load.
+# Each tap net takes one hung buffer at most, so that no tree net gets much extra load.
 for {set trial 0} {$trial < 4} {incr trial} {
     set moved 0
     foreach entry $hung {
@@ -201,9 +259,9 @@ for {set trial 0} {$trial < 4} {incr trial} {
         foreach tap $taps {
             lassign $tap tap_net driver
             set distance Inf
-            set taken 0
+            set taken [expr {[llength [$tap_net getITerms]] > $cts_cluster_size}]
             foreach load [$tap_net getITerms] {
-                if {[string match sram_clock_buffer* [[$load getInst] getName]]} { set taken 1; break }
+                if {[string match hung_clock_buffer* [[$load getInst] getName]]} { set taken 1; break }
                 lassign [[$load getInst] getLocation] x y
                 set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
             }

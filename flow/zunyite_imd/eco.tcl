@@ -58,14 +58,11 @@ puts "eco: $touched cells new, resized or moved"
 global_route -end_incremental
 
 # Fill the rows again
-# Antenna diodes are not added here: the rows around the bank pins are full, and with the other
-# cells held in place the legalizer finds no site for some of them (DPL-0036).
 filler_placement $fill_cells
 global_connect
 
-# Route the torn nets
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
+# Route the torn nets, with diodes where they break the antenna ratio
+set violations [route_with_antenna_repair $report_dir/eco_drc.rpt $report_dir/eco_antenna.rpt]
 puts "eco: $violations nets over the antenna ratio after routing"
 
 puts "eco: after repair, new wires estimated"

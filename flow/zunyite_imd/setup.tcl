@@ -4,6 +4,7 @@
 set design zunyite_imd
 set mode_lanes 5
 set reset_ports {rst_n axi_rst_n}
+set clock_ports {clk axi_clk}
 set threads 8
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/zunyite_imd"}]
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/reports"}]
@@ -82,6 +83,8 @@ set place_density 0.60
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set scan_band 40.0
 set channel_driver sg13g2_buf_8
+set channel_input_buffer sg13g2_buf_4
+set port_buffer sg13g2_buf_4
 set max_displacement {1500 300}
 set port_region_height 120.0
 set port_region_density 0.5
@@ -96,6 +99,7 @@ set cts_gate_diameter 150
 set cts_leaf_slew 0.2
 set cts_leaf_span 100
 set cts_leaf_buffer sg13g2_buf_4
+set cts_split_buffer sg13g2_buf_8
 set cts_buffer_distance 300
 set sram_clock_buffer sg13g2_buf_8
 set bank_clock_buffer sg13g2_buf_16
