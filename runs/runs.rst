@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Setup is at the slow corner
 with 5% derates and 250 ps uncertainty, hold at the worst corner. Up to R05
-the figures rest on placement parasitics, and R06 is sign-off's own
+the figures rest on placement parasitics, and R06 and R08 are sign-off's own
 extraction. Area is standard-cell area. The commit column gives the RTL the
 run used, and the flow's commit where it matters.
 
@@ -130,3 +130,13 @@ run used, and the flow's commit where it matters.
      - not run
      - 
      - r06_first_full_run.rst
+   * - R08 clean checkout
+     - 75cf63e
+     - GDS, whole sign-off, own checks
+     - -1.841
+     - -19.39
+     - -0.118
+     - 0
+     - 0
+     - 826,454
+     - r08_clean_signoff.rst

@@ -12,39 +12,39 @@ release that withdraws the 512x64 macro.
 ![Routed layout](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at 099fd4a (five lanes).
-Run R06 took the full design through every stage to GDS and the whole
-sign-off, with the flow of 8286482. Sign-off's verdict was SIGNOFF FAIL: 24
-checks passed, antenna, slack, clocks and electrical failed, and the goals are
-open. Function, equivalence, crossings, structure, placement, routing, grid,
-macros, power, static IR drop, DRC and LVS pass, and the bench passes on the
-final netlist with both fixed latencies.
-Setup misses at the neighbor banks' pins and read registers, and slew,
-capacitance, fanout, clock slew and antenna limits are missed. Every miss is
-listed with its figure in `signoff/pending` and below, and a rerun of the
-failed checks on the same layout reads OPEN for each of them.
+Run R08 is `make signoff` from a clean checkout of 75cf63e, in one go: it
+rebuilt every stage to GDS and the hand-off views, then ran the whole sign-off
+and the project's own checks in 123.5 minutes. Sign-off's verdict was SIGNOFF
+FAIL: 23 checks passed, the clock check failed on the pixel-port registers'
+clock skew, and antenna, slack, electrical and the goals were open. Function,
+equivalence, crossings, structure, placement, routing, grid, macros, power,
+static IR drop, DRC and LVS pass, and the bench passes on the final netlist
+with both fixed latencies. The scan shift simulation and the four-state run
+pass, and the floorplan check of the routed design fails on the select cells.
+Every miss is listed with its figure in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | -3.443 ns WNS, -30.09 ns TNS, 65 of 10,449 endpoints: bank address and write-enable pins, 33 of 128 bank read registers, quantizer residuals | R06, sign-off |
-| Hold | met at fast, 50 ps uncertainty | -0.044 ns at fast, 5 scan-path endpoints | R06, sign-off |
-| `axi_clk` | 15 ns, synchronous to `clk`, 0.10 ns port skew added to the uncertainty between the clocks | met | R06, sign-off |
-| Scan shift mode | 25 MHz | setup met, hold -0.044 ns as above | R06, sign-off |
-| West pixel stream | input 3.0 ns, ready output 3.0 ns | +1.853 ns worst (`pix_in_ready`) | R06, sign-off |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | -1.841 ns WNS, -19.39 ns TNS, 79 of 10,449 endpoints, from `u_ingest.closing_q` to the bank address and write-enable pins | R08, sign-off |
+| Hold | met at fast, 50 ps uncertainty | -0.118 ns at fast, 3 endpoints at the bank write-data pins | R08, sign-off |
+| `axi_clk` | 15 ns, synchronous to `clk`, 0.10 ns port skew added to the uncertainty between the clocks | met | R08, sign-off |
+| Scan shift mode | 25 MHz | setup met (+23.7 ns), hold -0.118 ns as above | R08, sign-off |
+| West pixel stream | input 3.0 ns, ready output 3.0 ns | +1.853 ns worst (`pix_in_ready`) in R06; +1.752 ns at `pix_in_ready` in R08 | R06 and R08, sign-off |
 | East coefficient stream | output 3.0 ns | +3.286 ns | R06, sign-off |
 | East reconstructed-pixel stream | output 3.8 ns | +2.419 ns | R06, sign-off |
 | AXI4-Lite | input and output 7.5 ns | +1.279 ns | R06, sign-off |
-| Static IR drop | 2.5% per rail | 0.089% (1.07 mV) at 20.1 mW of workload power | R06, sign-off |
-| DRC and LVS | clean | clean, SRAMs as the kit's black boxes, density not checked | R06, sign-off |
+| Static IR drop | 2.5% per rail | 0.089% (1.07 mV) at 20.1 mW of workload power | R08, sign-off |
+| DRC and LVS | clean | clean, SRAMs as the kit's black boxes, density not checked | R08, sign-off |
 | Throughput | 128 cycles per macroblock with nine lanes, 192 with five | 192 (five lanes) | sign-off bench, `+test=workload` |
 | Pair latency | 410 cycles with nine lanes, 538 with five | 526, on RTL and on both netlists | sign-off bench and gatesim |
 | Reconstruction loop | 16 cycles with nine lanes, 24 with five | 18, on RTL and on both netlists | sign-off bench and gatesim |
 | Size | about 32,000 instances planned | 47,163 cells, 44,740 without buffers and ties (five lanes) | synthesis of 099fd4a |
-| Utilization | 53% at RTL freeze | 52.8% routed, core 2,464.32 x 1,232.28 um | R06, `make check-routed` |
+| Utilization | 53% at RTL freeze | 52.8% routed, core 2,464.32 x 1,232.28 um | R08, `make check-routed` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants |
-| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,829 flops | R06, `tests/run_scan_shift.sh` |
+| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,829 flops | R08, `tests/run_scan_shift.sh` |
 
 The three cycle goals of the locked limits are the nine-lane figures. The
 first synthesis chose five lanes (design review DR-7), so they stand in
@@ -91,10 +91,13 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 
 ## Open items
 
-- Setup at the slow corner (R06): the select at the bank pins that picks a read or a staged write is driven by one flag in the pixel-port fence, and its wires to the three channels reach the SRAM pins with up to 1.8 ns of slew, where the SRAMs' setup time grows to 2.3 ns. The bank read registers miss by up to 0.43 ns after extraction, against +0.3 ns before routing. The next round repeats the flag beside each channel and re-balances the read path.
-- Slew at the bank write-data pins (up to 2.7 ns against 0.6 ns), 242 fF at the context memory's outputs (limit 64 fF), and gated clock trees whose first buffer drives 32 sinks (limit 8). A second ECO round with extracted wires and margins took WNS only to -1.95 ns (R07), so these need placement and clock-tree changes.
-- 196 ports reach logic without a buffer, because the flow inserts no port buffers (sign-off's `port_buffers` item).
-- Clock slew at 9 register clock pins in `u_nbr_store` (300 ps against 150 ps at typical), 49 nets over the antenna ratio after the ECO, and 5 scan-path hold misses of up to 0.044 ns.
+The figures below are from R08.
+
+- Setup at the slow corner: the bank address and write-enable pins miss by up to 1.84 ns. Their nets run from the channel mouths along the channels, and the routed wires carry about three times the estimated capacitance, so the pins see up to 1.2 ns of slew.
+- Slew at the bank write-data pins (up to 2.2 ns against 0.6 ns), 214 fF at the context memory's outputs (limit 64 fF), gated clock trees whose first buffer drives 32 sinks (limit 8), and 195 ports without a buffer.
+- Clock slew at 12 register clock pins in `u_nbr_store` (336 ps against 150 ps at typical), on a leaf net that runs 650 um, and the pixel-port registers clocked 0.514 ns after the mean (window 0.5 ns).
+- 60 nets over the antenna ratio after the ECO, and 3 hold misses of up to 0.118 ns at the bank write-data pins.
 - The floorplan check finds 59 of 699 cells of the 2:1 select paths outside their channels on the routed database.
 - The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
-- R06 was run from a copy of the working tree whose build inputs equal commit 8286482, with stages restarted by content hash as their scripts were fixed. `make signoff` has not been run in one go from a clean checkout.
+
+The flow after R08 (33e50d8 on) drives each channel's macro inputs and the context memory's outputs from buffers in the channels, buffers every port, splits clock nets to a fanout of eight, hangs the pixel port's leaf clock buffers at the mean arrival and adds diodes after detailed routing. It has not yet been through sign-off.
