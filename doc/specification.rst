@@ -649,6 +649,13 @@ TopMetal2 is left to the chip. Every SRAM gets Metal5 straps across its
 Metal4 supply pins. Halos around macros are 20 um, and placement blockages
 keep logic out of the channel mouths beyond what the selects need.
 
+Antenna diodes are added after global routing and again after each detailed
+routing, in the routing stage and in the ECO, up to two rounds after each.
+Where the rows beside a gate are full, as in the packed read box, the
+legalizer can find no site for a diode (``DPL-0036``), and the stage stops.
+Two trial runs before R10 and the run R11 met it, after clock-tree changes
+had put more cells beside the read box.
+
 Neighbor read budget
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -680,11 +687,60 @@ slow-corner Liberty views (1.08 V, 125 C):
 
 Buffered wire at this corner costs about 0.3-0.4 ns per millimetre, so the
 path closes with a margin of about 0.1 ns when the selects sit where the
-floorplan puts them. The reserve is useful skew: the bank clocks may arrive
-up to about 0.5 ns before the read registers' clocks, because the banks'
-input paths have several nanoseconds to spare. Write data comes straight from
-flops. Address and enables pass one 2:1 select, which the registered pair
-start drives, between a staged read and a staged write. The placed timing in ``runs/`` lists every
+floorplan puts them. The placed timing in ``runs/`` lists every
 bank-to-read-register path with its slack. In the placement of run R03 all
 384 paths meet with ideal clocks, the worst by 0.134 ns, close to the margin
 estimated here.
+
+The reserve is useful skew: the bank clocks are set 0.3 ns before the mean of
+the read registers' clocks. The banks' input paths pay for it. Write data comes
+straight from flops and has several nanoseconds to spare, but address and
+enables pass one 2:1 select between a staged read and a staged write, which the
+registered pair start drives from the pixel-port fence, so they keep less than
+a nanosecond. The two sides share about 0.4 ns after routing, so the lead
+cannot grow much. Routed wires in the channels carry about three times the
+capacitance that placement estimates, so a read that closes at placement can
+miss after extraction.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder gives each clock a tree with clusters of at most eight sinks.
+The flow then changes four things, in this order, before timing repair:
+
+* Every clock net that drives more than eight pins is split into groups of
+  eight nearby pins, each with a buffer, because the kit's fanout limit of 8
+  binds clock nets too. The builder leaves up to 32 leaf buffers on the first
+  buffer behind a clock gate.
+* A leaf net whose registers lie more than 200 um from its buffer, or see more
+  than 0.2 ns of estimated slew at the slow corner, gets a buffer for each
+  group of registers within 100 um. Such a leaf gave 336 ps of clock slew at
+  typical after routing in R08, against a limit of 150 ps.
+* The SRAM clock pins are taken off the builder's net and hung from buffers
+  on the register tree. Each bank pair gets an sg13g2_buf_8 in its channel,
+  between its two clock pins, set to the lead above. Each other SRAM gets a
+  buffer in the channel that its pins face, set to the mean arrival of
+  ``clk``. One buffer for all six banks, whose net ran around the column to
+  the three channels, clocked the banks 0.45 ns after the read registers
+  instead of 0.3 ns before, with 0.47 ns of slew.
+* The pixel-port registers sit in the fence at the far west end of the tree,
+  where the clock came about 0.5 ns after the mean. Their leaf buffers are hung
+  from a tap of their own so that they arrive at the mean, since the port
+  budgets assume port registers within 0.5 ns of it.
+
+``axi_clk`` passes delay cells ahead of its tree until its registers' mean
+arrival meets that of ``clk``, because the two clocks are timed as
+synchronous.
+
+Buffers at the macros and ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net into the pins of a channel's macros gets an sg13g2_buf_4 in that
+channel, placed above its pins, one for each channel that the net reaches. The
+pins of the two banks of a pair face each other at the same x, so the buffer's
+own wire stays within the channel's 20 um of rows. Without it an address or
+write-data net was buffered at the channel mouth and ran up to 780 um along the
+channel, which gave the SRAM pins up to 2.7 ns of slew after routing (R06).
+Each context memory output gets an sg13g2_buf_8 in the context channel, since
+the memory drives at most 64 fF. Every port that switches has an sg13g2_buf_4
+between the pin and the logic, and the pixel port's buffers join its fence.

@@ -63,7 +63,7 @@ proc nearest_strip {geometry x y} {
 
 # The cells from the banks' read data to the first registers: one pair's 2:1 select, then the
 # cells that mix pairs (the 3:1 select) and the read registers. Buffers are passed through and
-# listed apart, since repair places them along the wires.
+# listed apart, since repair places them along the wires. Antenna diodes are no part of the cone.
 proc neighbor_read_cone {} {
     set banks [find_banks]
     array set reach {}
@@ -86,6 +86,7 @@ proc neighbor_read_cone {} {
                     if {[[$inst getMaster] isBlock]} continue
                     set name [$inst getName]
                     set master [[$inst getMaster] getName]
+                    if {$master eq $::antenna_diode} continue
                     if {[info exists reach($name)] && $pair in $reach($name)} continue
                     lappend reach($name) $pair
                     if {[regexp {^sg13g2_(buf|dlygate)} $master]} {

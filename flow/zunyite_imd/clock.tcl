@@ -93,7 +93,7 @@ while {[llength $nets]} {
             if {$driver ne ""} {
                 lassign [$driver getLocation] dx dy
                 lassign [[$iterm getInst] getLocation] x y
-                if {abs($x - $dx) + abs($y - $dy) > $cts_leaf_span * $dbu} { set slow 1 }
+                if {abs($x - $dx) + abs($y - $dy) > $cts_leaf_reach * $dbu} { set slow 1 }
             }
         }
         if {[llength $loads] <= $cts_cluster_size && !($leaf && $slow && [llength $loads] >= 2)} continue
@@ -180,17 +180,21 @@ puts [format "clock: %d pixel port registers at %.3f ns on %d leaf buffers" [lle
     [mean_flop_arrival $port_flops] [dict size $port_leaves]]
 
 # Hang the SRAM clock pins and the pixel port's leaf buffers from buffers on the register tree
-# That is the tree of the free flops, which the tree builder roots at clk_regs. The six banks share
-# one strong buffer in channel 1, whose net runs up the column past every bank pin. The other SRAMs
-# get a buffer each, in the channel that their pins face.
+# That is the tree of the free flops, which the tree builder roots at clk_regs. Each bank pair gets
+# a buffer in its channel, between the two clock pins. One buffer for all six banks, with its net
+# run around the column to the three channels, gave the banks 0.47 ns of clock slew and a clock
+# 0.45 ns after the read registers' where 0.3 ns before was set. The other SRAMs get a buffer each,
+# in the channel that their pins face.
 set taps {}
 foreach tap [ungated_tree_nets [$block findNet clk_regs]] {
     if {![dict exists $port_leaves [[[lindex $tap 1] getInst] getName]]} { lappend taps $tap }
 }
 set groups [dict create]
+set banks [find_banks]
 foreach iterm $sram_clock_pins {
     set inst [$iterm getInst]
-    set group [expr {[[$inst getMaster] getName] eq $bank_master ? "banks" : [$inst getName]}]
+    set bank [lsearch $banks $inst]
+    set group [expr {$bank >= 0 ? "bank_pair_[expr {$bank / 2}]" : [$inst getName]}]
     dict lappend groups $group $iterm
 }
 dict for {name inst} $port_leaves {
@@ -201,7 +205,7 @@ dict for {name inst} $port_leaves {
 set hung {}
 set index 0
 dict for {group pins} $groups {
-    set cell [expr {$group eq "banks" ? $bank_clock_buffer : $sram_clock_buffer}]
+    set cell [expr {[string match bank_pair_* $group] ? $bank_clock_buffer : $sram_clock_buffer}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hung_clock_buffer_$index]
     set net [odb::dbNet_create $block hung_clock_net_$index]
     $net setSigType CLOCK
@@ -215,7 +219,7 @@ dict for {group pins} $groups {
     }
 
     # Move a single macro's buffer off the macro into the channel that its pins face
-    if {$group ne "banks" && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    if {![string match bank_pair_* $group] && [[[[lindex $pins 0] getInst] getMaster] isBlock]} {
         set macro [[[lindex $pins 0] getInst] getBBox]
         if {$y - [$macro yMin] < [$macro yMax] - $y} {
             set y [expr {[$macro yMin] - round(($halo + $row_height) * $dbu)}]
@@ -236,8 +240,8 @@ dict for {group pins} $groups {
     $buffer setLocation [lindex $spot 0] [lindex $spot 1]
     $buffer setPlacementStatus PLACED
 
-    switch $group {
-        banks { set target [expr {$read_latency - $bank_clock_lead}] }
+    switch -glob $group {
+        bank_pair_* { set target [expr {$read_latency - $bank_clock_lead}] }
         pixel_port { set target [expr {$core_latency - $port_leaf_delay}] }
         default { set target $core_latency }
     }

@@ -98,11 +98,12 @@ set cts_cluster_diameter 60
 set cts_gate_diameter 150
 set cts_leaf_slew 0.2
 set cts_leaf_span 100
+set cts_leaf_reach 200
 set cts_leaf_buffer sg13g2_buf_4
 set cts_split_buffer sg13g2_buf_8
 set cts_buffer_distance 300
 set sram_clock_buffer sg13g2_buf_8
-set bank_clock_buffer sg13g2_buf_16
+set bank_clock_buffer sg13g2_buf_8
 set sram_clock_tolerance 0.1
 set bank_clock_lead 0.3
 array set axi_delay_cells {long sg13g2_dlygate4sd3_1 short sg13g2_buf_2}
