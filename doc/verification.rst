@@ -448,11 +448,12 @@ Netlists
 --------
 
 Sign-off's gate-level check runs all twelve bench runs on the synthesized and
-on the final netlist, from three random starts and from all ones. In run R06
-every run passed on both, so both fixed latencies (526 and 18 cycles) and the
-throughput hold on the final netlist. The four-state check was run on the RTL
-only. The scan shift simulation (``tests/run_scan_shift.sh``) shifted all
-eight chains of the routed R06 database with both clocks at 40 ns and passed.
+on the final netlist, from three random starts and from all ones. In runs R06,
+R08 and R10 every run passed on both, so both fixed latencies (526 and 18
+cycles) and the throughput hold on the final netlist. The four-state check was
+run on the RTL only. The scan shift simulation (``tests/run_scan_shift.sh``)
+shifted all eight chains of the routed R06, R08 and R10 databases with both
+clocks at 40 ns and passed.
 
 Coverage and mutants
 --------------------

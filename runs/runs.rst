@@ -140,3 +140,33 @@ run used, and the flow's commit where it matters.
      - 0
      - 826,454
      - r08_clean_signoff.rst
+   * - R09 channel and port buffers
+     - flow of 33e50d8 without the clock changes of R10, RTL 099fd4a
+     - GDS; slack, clocks, electrical and antenna checks
+     - -0.597
+     - -12.66
+     - -0.048
+     - 0
+     - 0
+     - 834,724
+     - r09_channel_buffers.rst
+   * - R10 clock changes
+     - 896d2f5 (flow), 099fd4a (RTL)
+     - GDS, whole sign-off, own checks
+     - -0.898
+     - -10.15
+     - met
+     - 0
+     - 0
+     - 835,049
+     - r09_channel_buffers.rst
+   * - R11 gate delays (trial)
+     - not committed
+     - clock tree; stopped in routing
+     - -0.121 after the tree
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - r09_channel_buffers.rst
