@@ -105,6 +105,6 @@ The figures below are from R10 unless another run is named.
 
 - Setup at the slow corner misses at 35 endpoints. The worst are 12 bank read registers (-0.898 ns): `u_nbr_store.bank_data_lower_q` drives the 2:1 selects of all three channels through a chain of sg13g2_buf_1 fanout buffers that repair sized on estimated wires, and the routed wires in the channels carry about three times the estimated capacitance. The next flow gives that select net a buffer in each channel, as the macro inputs already have. The lane cost and sum registers miss by up to 0.566 ns, and quantizer, prediction and dequantizer registers by less. In R09 the lane and quantizer clock gates clocked their registers 0.27-0.34 ns before the mean. Delay cells ahead of early gates improved the tree's estimate from -0.179 to -0.121 ns in trial R11, but R11 did not route (see below), so that step is not in the flow.
 - Slew at 21 SRAM write-data pins at slow, up to 1.535 ns at the context memory and about 1.0 ns at the mode memory (limit 0.595 ns), and two repair buffers over their 300 fF limit.
-- Antenna diodes beside the packed read box can find no legal site, which stopped two trial runs before R10 and the trial R11 in routing. R10 routed without it.
+- Antenna diodes beside the packed read box can find no legal site, which stopped two trial runs before R10 and the trial R11 in routing. R10 did not meet it.
 - The three locked cycle goals are nine-lane figures and stay pending with five lanes (DR-7).
 - R10 ran from a copy of the working tree, restarting stages by content hash. `make signoff` from a clean checkout was last run as R08, on 75cf63e.
