@@ -73,17 +73,23 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# sustained throughput, nine lanes and 8-cycle slots
+# sustained throughput, five lanes in two passes and 12-cycle slots
 [[goal]]
 figure = "bench_cycles_per_mb"
-max = 128
+max = 192
 
-# first pixel of a pair in to its last coefficient and pixel out
+# first pixel of a pair in to its last coefficient and pixel out, 12-cycle slots
 [[goal]]
 figure = "bench_pair_latency_cycles"
-max = 410
+max = 538
 
-# reconstructed edge pixels back to the next block of the macroblock
+# reconstructed edge pixels back to the next block of the macroblock, two 12-cycle slots
 [[goal]]
 figure = "bench_recon_loop_cycles"
-max = 16
+max = 24
+
+# outline fixed at RTL freeze: 2:1, long side west to east, 53% utilization
+# (core 2,464.32 x 1,232.28 um inside an 11.34 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 3125000
