@@ -177,7 +177,7 @@ scan-shift: $(BUILD)/place.odb
 picture: $(BUILD)/final.odb
 	LEFS="$$(realpath $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/lef/*.lef)" \
-	    DEF=$(BUILD)/final.def WIDTH=800 $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.png
+	    DEF=$(BUILD)/final.def WIDTH=1000 $${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.png
 
 # Every stage to GDS and the hand-off views, then the whole sign-off and the project's own checks
 # RECORD=--record renews runs/signoff.csv from this run.

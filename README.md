@@ -9,7 +9,7 @@ neighbors are ready in time. The block is closed as one flat hardened macro,
 `zunyite_imd`, in IHP SG13G2 at 133 MHz, with nine SRAM macros on the SRAM
 release that withdraws the 512x64 macro.
 
-![Routed layout, run R10](runs/layout.png)
+![Routed layout of run R10 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at 099fd4a (five lanes).
 Run R08 is `make signoff` from a clean checkout of 75cf63e, in one go: it
