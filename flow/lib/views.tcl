@@ -13,20 +13,25 @@ proc read_timing_views {} {
 }
 
 # Set wire parasitics for estimates before extraction
-# The values are the OpenROAD flow's correlation for this kit.
+# The values are fitted to the extraction of run R10's routed block (24662 signal nets). Layer
+# capacitance is the nominal figure, scaled by 1.12 at the slow corner and 0.88 at the fast corner
+# as sign-off's extraction is. Metal5 carries about twice the capacitance of the earlier figure.
+# Vias cost 20 ohm each (4 ohm for TopVia1), and the placement figures include the vias per um of
+# an average routed net, since estimates before routing place no vias.
 proc set_wire_estimates {} {
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_layer_rc -via Via1 -resistance 2.0E-3
-    set_layer_rc -via Via2 -resistance 2.0E-3
-    set_layer_rc -via Via3 -resistance 2.0E-3
-    set_layer_rc -via Via4 -resistance 2.0E-3
-    set_layer_rc -via TopVia1 -resistance 0.4E-3
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+        set_layer_rc -corner $corner -layer Metal2 -resistance 4.36E-04 -capacitance [expr {1.538E-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal3 -resistance 4.41E-04 -capacitance [expr {1.772E-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal4 -resistance 4.35E-04 -capacitance [expr {1.481E-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal5 -resistance 4.40E-04 -capacitance [expr {1.740E-04 * $scale}]
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -corner $corner -via $via -resistance 2.0E-2
+        }
+        set_layer_rc -corner $corner -via TopVia1 -resistance 4.0E-3
+        set_wire_rc -corner $corner -signal -resistance 1.82E-03 -capacitance [expr {1.704E-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 1.89E-03 -capacitance [expr {1.568E-04 * $scale}]
+    }
 }
 
 # Extract the routed wires with the kit's pattern rules
