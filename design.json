@@ -18,6 +18,7 @@
     "rtl/inbuf.sv",
     "rtl/ingest.sv",
     "rtl/sched.sv",
+    "rtl/bank_pair_select.sv",
     "rtl/nbr_store.sv",
     "rtl/axi_regs.sv",
     "rtl/zunyite_imd.sv"

@@ -234,6 +234,12 @@ multiplier of H.264 encoders:
    1 1 1 1 2 2 2 2 3 3 3 4 4 4 5 6 6 7 8 9 10 11 13 14 16 18 20 23 25 29
    32 36 40 45 51 57 64 72 81 91
 
+Each cost lane keeps its own copy of the block's ``lambda``, sampled at the
+block start with the source. With one register for all lanes, which
+synthesis had merged with bits of the quantizer shift, the lane cost registers
+missed by up to 0.566 ns in the R10 sign-off timing report (R09-R11 Buffers in
+the channels, port buffers and clock-tree repairs, Results).
+
 The most probable mode is 2 when the left or the top block lies in a
 macroblock that is not available. Otherwise it is the lower of the two
 neighbor blocks' modes. A neighbor block inside the macroblock is block
@@ -376,9 +382,14 @@ Bank ``b = 2 w[10:9] + w[8]`` is instance ``u_bank<b>``. The pair select and
 bank select are registered with the address. Each pair's two outputs go
 through a per-bit 2:1 select in the channel between them, and the three
 results through a 3:1 select ahead of the read register, so a read still takes
-one cycle from address to read register. The banks' bit masks are tied high,
-since whole words are written. BIST inputs are tied inactive and ``A_DLY`` is
-tied high.
+one cycle from address to read register. Each pair's 2:1 select has its own
+copy of the registered bank select (``bank_pair_select``), so that the copy
+can sit beside it in its channel. With one register for all three channels,
+about 400 um apart, the read registers missed by up to 0.898 ns through its
+fanout buffers in the R10 sign-off timing report (R09-R11 Buffers in the
+channels, port buffers and clock-tree repairs, Results). The banks' bit masks
+are tied high, since whole words are written. BIST inputs are tied inactive
+and ``A_DLY`` is tied high.
 
 The mode memory (RM_IHPSG13_1P_256x48) holds, for column ``g``, the modes of
 blocks 10, 11, 14 and 15 at address ``g[7:0]`` in field ``g[9:8]`` (bits

@@ -143,7 +143,7 @@ module block_path #(
     logic         block_mb;
     logic [3:0]   block_index;
     logic [3:0]   block_context;
-    logic [6:0]   block_lambda;
+    logic [6:0]   start_lambda;
     logic [3:0]   block_shift;
     logic [2:0]   block_scale;
 
@@ -154,12 +154,15 @@ module block_path #(
         .gated_clk  (start_clk)
     );
 
+    // Each cost lane keeps its own copy of lambda, sampled at the same start
+    assign start_lambda = QP_TABLE[14 * set_qp[blk_mb] + 7 +: 7];
+
     always_ff @(posedge start_clk) begin
         source <= blk_src;
         block_mb <= blk_mb;
         block_index <= blk_index;
         block_context <= set_context[blk_mb];
-        {block_lambda, block_shift, block_scale} <= QP_TABLE[14 * set_qp[blk_mb] +: 14];
+        {block_shift, block_scale} <= QP_TABLE[14 * set_qp[blk_mb] +: 7];
     end
 
     // Signals between the units
@@ -231,14 +234,15 @@ module block_path #(
         cost_lane #(
             .REGISTER_COST(TWO_PASS)
         ) u_lane (
-            .clk       (clk),
-            .scan_en   (scan_en),
-            .load      (lane_load),
-            .source    (source),
-            .prediction(lane_prediction[k]),
-            .lambda    (block_lambda),
-            .is_mpm    (lane_mode == most_probable),
-            .cost      (lane_cost[k])
+            .clk         (clk),
+            .scan_en     (scan_en),
+            .load        (lane_load),
+            .start       (blk_start),
+            .start_lambda(start_lambda),
+            .source      (source),
+            .prediction  (lane_prediction[k]),
+            .is_mpm      (lane_mode == most_probable),
+            .cost        (lane_cost[k])
         );
     end
 

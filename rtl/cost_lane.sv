@@ -6,14 +6,17 @@ module cost_lane #(
     input  logic         clk,
     input  logic         scan_en,
     input  logic         load,
+    input  logic         start,
+    input  logic [6:0]   start_lambda,
     input  logic [127:0] source,
     input  logic [127:0] prediction,
-    input  logic [6:0]   lambda,
     input  logic         is_mpm,
     output logic [12:0]  cost
 );
 
     logic        lane_clk;
+    logic        lambda_clk;
+    logic [6:0]  lambda;
     logic [8:0]  pair_next [8];
     logic [8:0]  pair_sum [8];
     logic        pair_is_mpm;
@@ -46,6 +49,20 @@ module cost_lane #(
     always_ff @(posedge lane_clk) begin
         pair_sum <= pair_next;
         pair_is_mpm <= is_mpm;
+    end
+
+    // Keep the block's lambda in the lane, so that each lane's mode-bit cost has its own register.
+    // It is sampled at the block start like the source, not at the lane's first load: with two
+    // passes that load also registers a cost, made with the lambda of the block just started.
+    clock_gate u_lambda_gate (
+        .clk        (clk),
+        .enable     (start),
+        .test_enable(scan_en),
+        .gated_clk  (lambda_clk)
+    );
+
+    always_ff @(posedge lambda_clk) begin
+        lambda <= start_lambda;
     end
 
     // Add the pairs and the mode-bit cost

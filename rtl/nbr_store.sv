@@ -98,7 +98,6 @@ module nbr_store (
   logic             bank_data_mb_q;
   logic [1:0]       bank_data_field_q;
   logic [1:0]       bank_data_pair_q;
-  logic             bank_data_lower_q;
   logic [5:0][63:0] bank_dout;
   logic [2:0][63:0] pair_out;
   logic [63:0]      bank_selected;
@@ -339,7 +338,6 @@ module nbr_store (
       bank_acc_word_q <= bank_read_word;
     end
     bank_data_pair_q <= bank_pair_q;
-    bank_data_lower_q <= bank_lower_q;
     bank_data_mb_q <= bank_acc_mb_q;
     bank_data_field_q <= bank_acc_field_q;
     bank_load_mb_q <= bank_data_mb_q;
@@ -407,10 +405,31 @@ module nbr_store (
     .read_data(bank_dout[5])
   );
 
-  // Only the two selects may follow a bank output before the read register
-  assign pair_out[0] = bank_data_lower_q ? bank_dout[1] : bank_dout[0];
-  assign pair_out[1] = bank_data_lower_q ? bank_dout[3] : bank_dout[2];
-  assign pair_out[2] = bank_data_lower_q ? bank_dout[5] : bank_dout[4];
+  // Only the two selects may follow a bank output before the read register: each pair's
+  // 2:1 select, with its own copy of the registered bank select, and the 3:1 select below
+  bank_pair_select u_pair0_select (
+    .clk(clk),
+    .lower(bank_lower_q),
+    .upper_data(bank_dout[0]),
+    .lower_data(bank_dout[1]),
+    .data(pair_out[0])
+  );
+
+  bank_pair_select u_pair1_select (
+    .clk(clk),
+    .lower(bank_lower_q),
+    .upper_data(bank_dout[2]),
+    .lower_data(bank_dout[3]),
+    .data(pair_out[1])
+  );
+
+  bank_pair_select u_pair2_select (
+    .clk(clk),
+    .lower(bank_lower_q),
+    .upper_data(bank_dout[4]),
+    .lower_data(bank_dout[5]),
+    .data(pair_out[2])
+  );
 
   always_comb begin
     case (bank_data_pair_q)

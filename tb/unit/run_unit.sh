@@ -5,7 +5,7 @@
 set -e
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl="rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_1p_256x64.sv rtl/sram_1p_256x48.sv rtl/sram_1p_64x64.sv
-     rtl/sram_2p_256x32.sv rtl/inbuf.sv rtl/ingest.sv rtl/sched.sv rtl/nbr_store.sv rtl/axi_regs.sv rtl/zunyite_imd.sv"
+     rtl/sram_2p_256x32.sv rtl/inbuf.sv rtl/ingest.sv rtl/sched.sv rtl/bank_pair_select.sv rtl/nbr_store.sv rtl/axi_regs.sv rtl/zunyite_imd.sv"
 models="$kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
         $kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_256x48_c2_bm_bist.v
         $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
