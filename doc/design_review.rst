@@ -49,7 +49,7 @@ that covers the fault and its state in this repository.
      - Serious
      - Eight lanes come nearest 32,000 instances but drop the third 1080p30 stream and cost more than five lanes for the same 12-cycle slot.
      - ``MODE_LANES`` is nine or five, chosen by the cell count after the first synthesis. The bench limits follow the slot.
-     - 53,931 cells at nine lanes and 45,734 at five, so five lanes are used (runs/r01_first_synthesis.rst). The nine-lane goals of the sign-off limits stand as pending items.
+     - 53,931 cells at nine lanes and 45,734 at five, so five lanes are used (runs/r01_first_synthesis.rst). The sign-off goals are the five-lane figures (192, 538 and 24 cycles), which the bench meets with 192, 526 and 18.
    * - DR-8
      - Minor
      - ``coef_out_mode`` carried the mode only, so the coder could not code prev_intra4x4_pred_mode_flag for block 5.

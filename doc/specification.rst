@@ -590,24 +590,32 @@ cells and 725,448 um2, and the outline follows from the rule below:
 
 With the width twice the height and rows of 3.78 um, that is a core of
 2,464.80 x 1,232.28 um, which the floorplan puts on the site grid as
-2,464.32 x 1,232.28 um. Later RTL changes go in as ECOs on the
-routed database, and the outline stays as it is.
+2,464.32 x 1,232.28 um inside a margin of 11.34 um. These figures are fixed
+in the flow's settings, so that an RTL change after the freeze leaves the
+die where it is. The floorplan stage still measures each netlist and stops
+if it would fill the core more than two points away from 53%.
+
+Two changes followed the freeze, both for timing and both shown by the R10
+sign-off report. Each bank pair has its own copy of the registered lower-bank
+select (``bank_pair_select``), and each cost lane its own lambda register.
+They add 31 flops and five clock gates (188 cells). The testbench, the unit
+benches and the mutants pass on the changed RTL.
 
 Floorplan
 ---------
 
 The block is a 2:1 rectangle, long side west to east. Utilization is the area
-of the standard cells and the macros over the core area, and 53% sets the
-outline. The flow derives the core from the synthesized netlist, with scan
-flops swapped in and 15% added for the clock tree and repair:
+of the standard cells and the macros over the core area, and 53% set the
+outline at RTL freeze, with scan flops swapped in and 15% added for the clock
+tree and repair:
 
 ``core area = (standard cells x 1.15 + macros) / 0.53``, width twice the
 height, rows of 3.78 um.
 
-The macros take 776,689 um2. The derivation with its figures is printed by
-the floorplan stage into ``reports/floorplan_derivation.txt``, and each run
-record in ``runs/`` gives the outline it used. The outline is fixed at RTL
-freeze.
+The macros take 776,689 um2. The floorplan stage prints the fixed core and the
+utilization that the current netlist would give by this rule into
+``reports/floorplan_derivation.txt``, and the floorplan check reports the
+placed and routed utilization against 53%.
 
 ::
 
@@ -654,18 +662,34 @@ and to the scheduler, east of the column, starts and ends at a register and
 has a whole cycle. The flow finds these cells by tracing from the pixel ports
 to their first registers.
 
-Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
-straps and TopMetal1 straps, and its block pins are the TopMetal1 straps.
-TopMetal2 is left to the chip. Every SRAM gets Metal5 straps across its
-Metal4 supply pins. Halos around macros are 20 um, and placement blockages
-keep logic out of the channel mouths beyond what the selects need.
+Signals route on Metal2 to Metal5. The power grid uses Metal1 rails and
+TopMetal1 straps over the whole core, and its block pins are the TopMetal1
+straps. Metal5 carries straps over every SRAM, across its Metal4 supply
+pins, and none over the standard cells. In this kit Metal5 runs west to
+east like the Metal1 rails, so a core strap on it either covers the stacked
+vias from the rails to TopMetal1 or must sit on a rail with a via stack
+through Metal2 to Metal4 along its whole length. A trial with 1.6 um Metal5
+straps at a pitch of 75.6 um left rails unconnected under them
+(``PDN-0178``, ``PDN-0179``). Metal5 also carries every signal that crosses
+the bank column, and the static drop without core straps is 0.08% (R10)
+against the 2.5% allowed. TopMetal2 is left to the chip. Halos around macros
+are 20 um, and placement blockages keep logic out of the channel mouths
+beyond what the selects need.
 
+The channels and the read box are fences for placement and clock-tree
+repair. The legalizer keeps every other cell out of a fence, so a cell that
+repair drops onto the column or its halos is moved into the nearest channel's
+fence first. The fences are dissolved once the design is routed globally,
+because an antenna diode or an ECO buffer for a gate inside a fence must sit
+beside that gate. With the fences in place such diodes were moved up to
+420 um away or found no site (``DPL-0036``, two trial runs and R11).
 Antenna diodes are added after global routing and again after each detailed
 routing, in the routing stage and in the ECO, up to two rounds after each.
-Where the rows beside a gate are full, as in the packed read box, the
-legalizer can find no site for a diode (``DPL-0036``), and the stage stops.
-Two trial runs before R10 and the run R11 met it, after clock-tree changes
-had put more cells beside the read box.
+
+Tie cells start one per load. After global placement, loads within the same
+20 um square share one cell, up to eight loads, which removes about 2,000 of
+them. Macro pins keep their own tie cells, which are moved into the channel
+that the pins face.
 
 Neighbor read budget
 ~~~~~~~~~~~~~~~~~~~~
@@ -743,6 +767,15 @@ The flow then changes four things, in this order, before timing repair:
 arrival meets that of ``clk``, because the two clocks are timed as
 synchronous.
 
+The tree builder balances gated branches against free ones only coarsely. In
+R09 the lane and quantizer gates clocked their registers 0.27-0.34 ns before
+the mean, which the lane sums paid in setup. Each clock gate whose registers
+arrive more than 0.1 ns before the mean of ``clk`` therefore gets delay cells
+ahead of its clock pin (sg13g2_buf_2 for about 0.1 ns each, the delay gate for
+larger gaps) until it meets the mean. Late branches are left as they are.
+After hold repair, ``repair_design`` runs again for the slew of the delay
+cells that hold repair put on long wires.
+
 Buffers at the macros and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -755,3 +788,28 @@ channel, which gave the SRAM pins up to 2.7 ns of slew after routing (R06).
 Each context memory output gets an sg13g2_buf_8 in the context channel, since
 the memory drives at most 64 fF. Every port that switches has an sg13g2_buf_4
 between the pin and the logic, and the pixel port's buffers join its fence.
+
+Each pair's lower-bank select register is placed in its channel, at the
+middle of the pair's 64 selects, and drives them through an sg13g2_buf_4 for
+each group of 16 selects, placed above the group. In R10 one register drove
+all three channels through a chain of sg13g2_buf_1 that repair had sized on
+estimated wires, which took 4.7 ns.
+
+Wire estimates and timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow times with the Liberty views that sign-off reads, which are the
+OpenROAD flow's copy of the kit's cells (revision 0.1.3). The kit's own
+revision 0.1.4 put the worst paths of R10 up to 0.29 ns slower.
+
+Placement and clock-tree estimates use per-layer resistance and capacitance
+fitted to the extraction of R10's routed block (24,662 signal nets). The
+earlier figures gave Metal5 less than half its extracted capacitance, and the
+long channel nets run mostly on Metal4 and Metal5. Sign-off scales the
+extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
+the estimates and the flow's own extracted wires take the same scale. Routed
+channel nets are also up to 1.9 times as long as their estimate, which no
+per-layer figure models, so the routing stage repairs slew, capacitance and
+setup once more on the global routes before detailed routing.
+``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
+capacitance for the 20 longest nets and the nets of the 20 worst paths.

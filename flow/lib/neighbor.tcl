@@ -141,27 +141,77 @@ proc fence_neighbor_column {geometry cone} {
 }
 
 # Legalize, with every cell that lies in a channel joining that channel's fence first
+# A cell that repair drops onto the column or its halos joins the nearest channel too. Left
+# outside every fence, such a cell was moved out of the column, and a hold buffer between a
+# context memory input and its channel buffer ended 90 um north of the memory, where it drove
+# the pin with 1.5 ns of slew (R10).
 proc legalize_placement {} {
-    global max_displacement
+    global max_displacement halo
     set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set strips {}
     foreach region [$block getRegions] {
         if {![string match neighbor_* [$region getName]] || [$region getName] eq "neighbor_read"} continue
         lappend strips [list [lindex [$region getBoundaries] 0] [$block findGroup [$region getName]]]
     }
+    set column {Inf Inf -Inf -Inf}
+    foreach macro [concat [find_banks] [list [find_inst $::context_master u_nbr_store.u_ctx_mem.u_macro]]] {
+        set box [$macro getBBox]
+        set column [list [expr {min([lindex $column 0], [$box xMin])}] [expr {min([lindex $column 1], [$box yMin])}] \
+            [expr {max([lindex $column 2], [$box xMax])}] [expr {max([lindex $column 3], [$box yMax])}]]
+    }
+    set margin [expr {round($halo * $dbu)}]
+    lassign $column column_x0 column_y0 column_x1 column_y1
     set added 0
+    set moved 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
         lassign [$inst getLocation] x y
+        set nearest ""
         foreach strip $strips {
             lassign $strip box group
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-                incr added
+                set nearest $strip
                 break
             }
         }
+        if {$nearest ne ""} {
+            [lindex $nearest 1] addInst $inst
+            incr added
+            continue
+        }
+        if {$x < $column_x0 - $margin || $x >= $column_x1 + $margin || $y < $column_y0 - $margin || $y >= $column_y1 + $margin} continue
+        set distance Inf
+        foreach strip $strips {
+            set box [lindex $strip 0]
+            set gap [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$gap < $distance} {
+                set distance $gap
+                set nearest $strip
+            }
+        }
+        set box [lindex $nearest 0]
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        [lindex $nearest 1] addInst $inst
+        incr moved
     }
-    puts "legalize: $added cells join their channel's fence"
+    puts "legalize: $added cells join their channel's fence, $moved cells move from the column into a channel"
     detailed_placement -max_displacement $max_displacement
+}
+
+# Dissolve the placement fences
+# The legalizer keeps every cell out of a fence that is not its own, so a diode or an ECO buffer
+# for a gate in a channel or in the read box was moved up to 420 um away, or found no site at all
+# (DPL-0036). Once the design is routed globally the fences have done their work.
+proc dissolve_fences {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+        incr count
+    }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+    puts "placement: $count fences dissolved"
 }

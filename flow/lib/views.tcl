@@ -12,6 +12,9 @@ proc read_timing_views {} {
     }
 }
 
+# Capacitance scale of sign-off's extraction at each corner
+set capacitance_scale {slow 1.12 fast 0.88}
+
 # Set wire parasitics for estimates before extraction
 # The values are fitted to the extraction of run R10's routed block (24662 signal nets). Layer
 # capacitance is the nominal figure, scaled by 1.12 at the slow corner and 0.88 at the fast corner
@@ -19,7 +22,7 @@ proc read_timing_views {} {
 # Vias cost 20 ohm each (4 ohm for TopVia1), and the placement figures include the vias per um of
 # an average routed net, since estimates before routing place no vias.
 proc set_wire_estimates {} {
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {corner scale} $::capacitance_scale {
         set_layer_rc -corner $corner -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
         set_layer_rc -corner $corner -layer Metal2 -resistance 4.36E-04 -capacitance [expr {1.538E-04 * $scale}]
         set_layer_rc -corner $corner -layer Metal3 -resistance 4.41E-04 -capacitance [expr {1.772E-04 * $scale}]
@@ -42,6 +45,27 @@ proc extract_wires {} {
         set ::extraction_corner X
     }
     extract_parasitics -ext_model_file $rcx_rules
+}
+
+# Write the extracted wires, and a copy for each corner with the capacitance scaled as sign-off
+# scales it
+proc write_corner_spefs {base} {
+    write_spef $base.spef
+    set stream [open $base.spef]
+    set text [read $stream]
+    close $stream
+    foreach {corner scale} $::capacitance_scale {
+        set stream [open $base.$corner.spef w]
+        puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $stream
+    }
+}
+
+# Read the extracted wires for each corner
+proc read_corner_spefs {base} {
+    foreach {corner scale} $::capacitance_scale {
+        read_spef -corner $corner $base.$corner.spef
+    }
 }
 
 # Open a stage's starting database with views, estimates, the functional constraints and the

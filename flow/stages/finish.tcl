@@ -21,11 +21,11 @@ file mkdir $build_dir/views
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 
 # Report timing on the extracted wires at both corners
-# The extracted values are read back for each corner, since the timer otherwise annotates one
+# The extracted values are read back for each corner, since the timer otherwise annotates one,
+# with the capacitance scaled as sign-off scales it
 extract_wires
-write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+write_corner_spefs $build_dir/final
+read_corner_spefs $build_dir/final
 set report $report_dir/final_timing.rpt
 tee -file $report -quiet [list report_tns -digits 3]
 tee -file $report -append -quiet [list report_wns -digits 3]

@@ -56,6 +56,43 @@ proc pack_cells {box targets} {
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 write_db $build_dir/place_global.odb
 
+# Share tie cells between nearby loads
+# The floorplan gives every tie load a cell of its own, about 6,200 of them, and they take the
+# sites that diodes and repair buffers need beside the packed cells. Loads within one square of
+# the sharing distance now share a cell, up to the tie fanout. Macro pins keep their own cells.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bin [expr {round($tie_share_distance * $dbu)}]
+set shared 0
+foreach tie [list $tie_hi $tie_lo] {
+    lassign $tie cell port
+    set bins [dict create]
+    foreach inst [find_insts $cell *] {
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+    }
+    dict for {key insts} $bins {
+        for {set first 0} {$first < [llength $insts]} {incr first $tie_fanout} {
+            set net [[[lindex $insts $first] findITerm $port] getNet]
+            foreach inst [lrange $insts [expr {$first + 1}] [expr {$first + $tie_fanout - 1}]] {
+                set old [[$inst findITerm $port] getNet]
+                foreach iterm [$old getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $old
+                incr shared
+            }
+        }
+    }
+}
+puts "place: $shared tie cells removed, their loads share a nearby tie cell"
+
 # Move the pixel port's first registers and its ready logic beside the west pins, and fence them
 # The pins face the bank column, and global placement pulls these cells east of it, so that every
 # port path would cross the column. Each cell keeps its rank in y and spreads across the box, and
@@ -74,7 +111,6 @@ set port_height [expr {max($port_region_height, $port_area / $port_region_densit
 set port_y0 [snap [expr {([micron [$core yMin]] + [micron [$core yMax]] - $port_height) / 2}] $row_height]
 set port_height [snap $port_height $row_height]
 set port_box [list $port_x0 $port_y0 $port_x1 [expr {$port_y0 + $port_height}]]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ranked [lsort -integer -index 1 [lmap inst $port_cells { list $inst [lindex [$inst getLocation] 1] }]]
 set count [llength $ranked]
 set columns [expr {int(($port_x1 - $port_x0 - 10.0) / 10.0)}]
@@ -126,9 +162,12 @@ dict for {pair cells} [dict get $cone selects] {
 }
 
 # Remove the buffers that timing-driven placement left on the cone's old wires
+# RSZ-0026 counts every buffer that the resizer removed in this session, timing-driven placement's
+# included, so the count printed below is taken from the database.
 set stale [lmap inst [dict get $cone buffers] { $inst getName }]
 if {[llength $stale]} { remove_buffers {*}$stale }
-puts "place: removed [llength $stale] buffers from the read cone"
+set left [llength [lmap name $stale { if {[$block findInst $name] ne "NULL"} { set name } else continue }]]
+puts "place: removed [expr {[llength $stale] - $left}] of [llength $stale] buffers from the read cone"
 
 # Drive each select output that leaves its channel from a strong buffer beside it
 set read_cells [dict get $cone reads]
@@ -159,6 +198,65 @@ set reads [lsort -command {apply {{a b} { expr {[[$b getMaster] getWidth] - [[$a
 pack_cells [dict get $geometry read] [lmap inst $reads { list $inst [lindex [dict get $geometry read] 2] }]
 puts "place: [llength [dict get $cone reads]] read-register and 3:1 select cells in [dict get $geometry read]"
 fence_neighbor_column $geometry $cone
+
+# Drive each pair's 2:1 selects from its own select register in the channel
+# The selects of a pair spread 780 um along its channel. The register is placed at their middle
+# and a buffer above each group of selects drives them, so the select net is sized for the wire
+# that it gets rather than left to repair on estimated wires (one register buffered for all three
+# channels by a chain of sg13g2_buf_1 took 4.7 ns in R10).
+set registers [lmap inst [find_flops] {
+    if {[string match $select_register_pattern [$inst getName]]} { set inst } else continue
+}]
+if {![llength $registers]} { error "place: no pair select register matches $select_register_pattern" }
+set index 0
+foreach register $registers {
+    set output [$register findITerm Q]
+    set buffers {}
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+                lappend buffers [$inst getName]
+                lappend next [[$inst findITerm X] getNet]
+            }
+        }
+        set nets $next
+    }
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+    set strips [dict create]
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $register} continue
+        set box [$iterm getBBox]
+        set nearest [nearest_strip $geometry [micron [$box xCenter]] [micron [$box yCenter]]]
+        if {![llength $nearest] || [lindex $nearest 1] > $channel} {
+            error "place: [[$iterm getInst] getName] on [$register getName] lies in no channel"
+        }
+        dict lappend strips [lindex $nearest 0] [list $iterm [micron [$box xCenter]] [lindex $nearest 2]]
+    }
+    dict for {strip loads} $strips {
+        set loads [lsort -real -index 1 $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first $select_group} {
+            set group [lrange $loads $first [expr {$first + $select_group - 1}]]
+            set x [expr {([lindex $group 0 1] + [lindex $group end 1]) / 2}]
+            set name select_drive_$index
+            set buffer [insert_buffer -buffer_cell $channel_input_buffer -net [get_nets [[$output getNet] getName]] \
+                -load_pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }] \
+                -location [list $x [lindex $group 0 2]] -buffer_name $name -net_name ${name}_net]
+            [$block findGroup neighbor_$strip] addInst [$block findInst [get_full_name $buffer]]
+            incr index
+        }
+    }
+    if {[dict size $strips] == 1} {
+        set loads [lindex [dict values $strips] 0]
+        set x [expr {([lindex $loads 0 1] + [lindex $loads end 1]) / 2}]
+        $register setLocation [expr {round($x * $dbu)}] [expr {round([lindex $loads 0 2] * $dbu)}]
+        [$block findGroup neighbor_[lindex [dict keys $strips] 0]] addInst $register
+    }
+    puts "place: [$register getName] drives [dict size $strips] channel, new buffers so far $index, in place of [llength $buffers] old buffers"
+}
 
 # Move each tie cell that drives only pins of one macro into the channel that those pins face
 # Global placement leaves these cells beside the column, so that their wires run in through the

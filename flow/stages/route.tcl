@@ -23,7 +23,24 @@ foreach {layer adjustment} $layer_adjustment {
 # The few gcells left over at the bank column's edges go to the detailed router, and the overflow
 # passes are capped because every antenna repair round reroutes with them.
 global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -congestion_iterations $congestion_iterations -verbose
+dissolve_fences
+
+# Repair slew, capacitance and setup on the global routes, and route the changed nets again
+# Placement estimates miss the detours that the routes take through the bank channels.
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_passes 5
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 unset_dont_use $antenna_diode
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
@@ -40,4 +57,4 @@ write_db $::env(STAGE_OUTPUT)
 # Extract the routed wires for the ECO only after the database is written, since extraction drops
 # the router's patches
 extract_wires
-write_spef $build_dir/route.spef
+write_corner_spefs $build_dir/route

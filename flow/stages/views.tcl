@@ -19,8 +19,14 @@ read_constraints $::env(FUNC_SDC)
 set_drive 0 [all_inputs]
 
 # Extract the routed wires and write the parasitics once, since the kit has one set of rules
+# The slow and fast models take the capacitance scaled as sign-off scales it.
 extract_wires
-if {$corner eq "typ"} { write_spef $view_dir/$design.spef }
+if {$corner eq "typ"} {
+    write_spef $view_dir/$design.spef
+} else {
+    write_corner_spefs $build_dir/views_$corner
+    read_spef -corner $corner $build_dir/views_$corner.$corner.spef
+}
 
 # Write the block's timing model for the chip's timing
 write_timing_model -library_name ${design}_$corner $view_dir/$design.$corner.lib

@@ -34,6 +34,23 @@ proc ungated_tree_nets {root} {
     return $found
 }
 
+# The clock gate whose output reaches a clock pin through buffers, or an empty string
+proc clock_gate_above {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[regexp {gcp} [[$driver getMaster] getName]]} { return $driver }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
 # Take the SRAM clock pins off the clock net
 # The tree builder would put them on one tree with the clock gates and leave that tree unbalanced
 # against the free flops, so they are hung on the built register tree instead.
@@ -141,6 +158,41 @@ while {[llength $nets]} {
     set nets $next
 }
 puts "clock: $split buffers split clock nets"
+
+# Delay the branches of early clock gates to the mean arrival of clk
+# The tree builder balances gated branches against each other only coarsely. After routing, the
+# lane and quantizer gates clocked their registers up to 0.34 ns before the registers that feed
+# them (R09), which cost the lanes' sums most of that in setup. Delay cells ahead of each early
+# gate's clock pin close the gap. Late branches are left as they are.
+set gated [dict create]
+set clocked {}
+foreach inst [find_flops] {
+    if {[port_source [$inst findITerm CLK]] ne "clk"} continue
+    lappend clocked $inst
+    set gate [clock_gate_above [$inst findITerm CLK]]
+    if {$gate ne ""} { dict lappend gated [$gate getName] $inst }
+}
+set target [mean_flop_arrival $clocked]
+set delays 0
+for {set round 0} {$round < 8} {incr round} {
+    set inserted 0
+    dict for {name flops} $gated {
+        set gap [expr {$target - [mean_flop_arrival $flops]}]
+        if {$gap < $gate_balance_tolerance} continue
+        set gate [$block findInst $name]
+        lassign [$gate getLocation] x y
+        set length [expr {$gap > 0.6 ? "long" : "short"}]
+        set buffer [insert_buffer -buffer_cell $axi_delay_cells($length) \
+            -net [get_nets [[[$gate findITerm CLK] getNet] getName]] -load_pins [get_pins $name/CLK] \
+            -location [list [micron $x] [micron $y]] -buffer_name gate_delay_$delays -net_name gate_delay_net_$delays]
+        [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+        incr delays
+        incr inserted
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+puts [format "clock: %d delay cells ahead of clock gates, toward %.3f ns" $delays $target]
 
 # Sort the flops by clock
 set core_flops {}
@@ -250,7 +302,9 @@ dict for {group pins} $groups {
 }
 
 # Place the taps, then correct the buffer delay guess from the result and move the taps that missed
-# Each tap net takes one hung buffer at most, so that no tree net gets much extra load.
+# Each tap net takes one hung buffer at most, so that no tree net gets much extra load. A tap that
+# would clock the pins late costs three times as much as one that is early by as much, since an
+# early buffer is delayed to its target below and a late one cannot be mended.
 for {set trial 0} {$trial < 4} {incr trial} {
     set moved 0
     foreach entry $hung {
@@ -270,7 +324,8 @@ for {set trial 0} {$trial < 4} {incr trial} {
                 set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
             }
             if {$taken} continue
-            set cost [expr {abs([clock_arrival $driver] + [dict get $entry hang] - [dict get $entry target]) + $distance * 0.0005}]
+            set miss [expr {[clock_arrival $driver] + [dict get $entry hang] - [dict get $entry target]}]
+            set cost [expr {($miss > 0 ? 3 * $miss : -$miss) + $distance * 0.0005}]
             if {$cost < $best_cost} { set best_cost $cost; set best $tap }
         }
         $input connect [lindex $best 0]
@@ -291,6 +346,32 @@ for {set trial 0} {$trial < 4} {incr trial} {
     }
     set hung $updated
 }
+
+# Delay the hung buffers that clock their pins early
+set padded 0
+for {set round 0} {$round < 12} {incr round} {
+    set inserted 0
+    foreach entry $hung {
+        set arrival 0.0
+        foreach pin [dict get $entry pins] {
+            set arrival [expr {$arrival + [clock_arrival $pin] / [llength [dict get $entry pins]]}]
+        }
+        set gap [expr {[dict get $entry target] - $arrival}]
+        if {$gap < $sram_clock_tolerance} continue
+        set buffer [dict get $entry buffer]
+        lassign [$buffer getLocation] x y
+        set length [expr {$gap > 0.6 ? "long" : "short"}]
+        set delay [insert_buffer -buffer_cell $axi_delay_cells($length) -net [get_nets [[[$buffer findITerm A] getNet] getName]] \
+            -load_pins [get_pins [$buffer getName]/A] -location [list [micron $x] [micron $y]] \
+            -buffer_name hung_clock_delay_$padded -net_name hung_clock_delay_net_$padded]
+        [[[$block findInst [get_full_name $delay]] findITerm X] getNet] setSigType CLOCK
+        incr padded
+        incr inserted
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+puts "clock: $padded delay cells ahead of hung buffers"
 foreach entry $hung {
     foreach pin [dict get $entry pins] {
         puts [format "clock: %s/%s at %.3f ns for %.3f, from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
@@ -332,5 +413,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_passes 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# Repair the slew of the delay cells that hold repair put on long wires
+repair_design
 legalize_placement
 check_placement -verbose

@@ -4,8 +4,7 @@ set block [ord::get_db_block]
 
 # Time the wires as extracted after routing
 # Extraction here would drop the router's patches from the database that this stage writes.
-read_spef -corner slow $build_dir/route.spef
-read_spef -corner fast $build_dir/route.spef
+read_corner_spefs $build_dir/route
 puts "eco: before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

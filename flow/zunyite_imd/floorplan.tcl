@@ -17,10 +17,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Derive the core from the utilization target
-set core_area [expr {($cell_area * $tree_and_repair + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]
-set core_width [snap [expr {$aspect_ratio * $core_height}] $site_width]
+# Take the core fixed at RTL freeze, and compare this netlist with the 53% it was derived from
+# A core derived from each synthesis would move the die with every later RTL change.
+set core_area [expr {$core_width * $core_height}]
+set expected [expr {($cell_area * $tree_and_repair + $macro_area) / $core_area}]
 
 # Size the neighbor column: three bank pairs face to face, the context memory on top
 set banks [find_banks]
@@ -35,17 +35,19 @@ if {$column_height + 2 * $halo > $core_height} {
     error "floorplan: the neighbor column ($column_height um) does not fit a core $core_height um high"
 }
 
-# Report the derivation
+# Report the outline against the utilization target
 set derivation [join [list \
-    "Outline derivation" \
+    "Outline" \
+    [format "core: %.2f x %.2f um = %.0f um2, fixed at RTL freeze (aspect %.2f)" $core_width $core_height $core_area [expr {$core_width / $core_height}]] \
     [format "standard cells, scan flops swapped: %d cells, %.0f um2" $cell_count $cell_area] \
     [format "clock tree and repair allowance: x %.2f" $tree_and_repair] \
     [format "macros: %.0f um2" $macro_area] \
-    [format "utilization target: %.2f" $utilization] \
-    [format "core area: (%.0f x %.2f + %.0f) / %.2f = %.0f um2" $cell_area $tree_and_repair $macro_area $utilization $core_area] \
-    [format "core: %.2f x %.2f um (aspect %.1f, rows of %.2f um)" $core_width $core_height $aspect_ratio $row_height] \
+    [format "expected utilization: (%.0f x %.2f + %.0f) / %.0f = %.1f%%, target %.0f%%" $cell_area $tree_and_repair $macro_area $core_area [expr {100 * $expected}] [expr {100 * $utilization}]] \
     [format "neighbor column: %.2f um high, %.2f um free above and below" $column_height [expr {($core_height - $column_height) / 2}]]] "\n"]
 puts $derivation
+if {abs($expected - $utilization) > $utilization_tolerance} {
+    error "floorplan: this netlist would fill the core to [format %.1f [expr {100 * $expected}]]%, not [expr {round(100 * $utilization)}]%"
+}
 set stream [open $report_dir/floorplan_derivation.txt w]
 puts $stream $derivation
 close $stream

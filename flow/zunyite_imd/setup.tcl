@@ -13,9 +13,12 @@ set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$b
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The cells are timed with the Liberty that sign-off reads, the OpenROAD flow's copy of the kit's
+# views (revision 0.1.3). The kit's revision 0.1.4 put paths up to 0.29 ns slower on R10.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib(typ) $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(slow) $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Released SRAM views, without the withdrawn macro
 set sram_dir build/kit/sram
@@ -54,6 +57,8 @@ set utilization 0.53
 set utilization_tolerance 0.02
 set tree_and_repair 1.15
 set aspect_ratio 2.0
+set core_width 2464.32
+set core_height 1232.28
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -89,9 +94,13 @@ set max_displacement {1500 300}
 set port_region_height 120.0
 set port_region_density 0.5
 set setup_margin 0.0
-set hold_margin 0.04
+set antenna_diode sg13g2_antennanp
+set tie_share_distance 20.0
+set select_register_pattern u_nbr_store.u_pair?_select.lower_q*
+set select_group 16
 
 # Clock tree
+set hold_margin 0.04
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -106,6 +115,7 @@ set sram_clock_buffer sg13g2_buf_8
 set bank_clock_buffer sg13g2_buf_8
 set sram_clock_tolerance 0.1
 set bank_clock_lead 0.3
+set gate_balance_tolerance 0.1
 array set axi_delay_cells {long sg13g2_dlygate4sd3_1 short sg13g2_buf_2}
 
 # Routing
@@ -113,7 +123,9 @@ set signal_layers {Metal2 Metal5}
 set clock_layers {Metal3 Metal5}
 set layer_adjustment {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 15
-set antenna_diode sg13g2_antennanp
+set route_slew_margin 20
+set route_cap_margin 20
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
@@ -123,5 +135,4 @@ set eco_slew_margin 20
 set eco_cap_margin 20
 
 # Finishing
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set supply_volts 1.2
