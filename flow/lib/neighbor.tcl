@@ -141,7 +141,7 @@ proc fence_neighbor_column {geometry cone} {
 }
 
 # Legalize, with every cell that lies in a channel joining that channel's fence first
-# A cell that repair drops onto the column or its halos joins the nearest channel too. Left
+# A cell that repair drops onto the column or its halos joins the nearest channel with room too. Left
 # outside every fence, such a cell was moved out of the column, and a hold buffer between a
 # context memory input and its channel buffer ended 90 um north of the memory, where it drove
 # the pin with 1.5 ns of slew (R10).
@@ -161,6 +161,21 @@ proc legalize_placement {} {
             [expr {max([lindex $column 2], [$box xMax])}] [expr {max([lindex $column 3], [$box yMax])}]]
     }
     set margin [expr {round($halo * $dbu)}]
+
+    # Measure each channel's rows and the width of the cells in its fence
+    set room [dict create]
+    foreach strip $strips {
+        lassign $strip box group
+        set rows 0
+        foreach row [$block getRows] {
+            set bounds [$row getBBox]
+            if {[$bounds yMin] < [$box yMin] || [$bounds yMax] > [$box yMax]} continue
+            set rows [expr {$rows + max(0, min([$bounds xMax], [$box xMax]) - max([$bounds xMin], [$box xMin]))}]
+        }
+        set used 0
+        foreach inst [$group getInsts] { set used [expr {$used + [[$inst getMaster] getWidth]}] }
+        dict set room [$group getName] [expr {int($rows * $::channel_fill) - $used}]
+    }
     lassign $column column_x0 column_y0 column_x1 column_y1
     set added 0
     set moved 0
@@ -177,23 +192,27 @@ proc legalize_placement {} {
         }
         if {$nearest ne ""} {
             [lindex $nearest 1] addInst $inst
+            dict incr room [[lindex $nearest 1] getName] [expr {-[[$inst getMaster] getWidth]}]
             incr added
             continue
         }
         if {$x < $column_x0 - $margin || $x >= $column_x1 + $margin || $y < $column_y0 - $margin || $y >= $column_y1 + $margin} continue
         set distance Inf
+        set width [[$inst getMaster] getWidth]
         foreach strip $strips {
             set box [lindex $strip 0]
+            if {[dict get $room [[lindex $strip 1] getName]] < $width} continue
             set gap [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
             if {$gap < $distance} {
                 set distance $gap
                 set nearest $strip
             }
         }
+        if {$nearest eq ""} continue
         set box [lindex $nearest 0]
-        set width [[$inst getMaster] getWidth]
         $inst setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}] [expr {([$box yMin] + [$box yMax]) / 2}]
         [lindex $nearest 1] addInst $inst
+        dict incr room [[lindex $nearest 1] getName] [expr {-$width}]
         incr moved
     }
     puts "legalize: $added cells join their channel's fence, $moved cells move from the column into a channel"

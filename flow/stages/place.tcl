@@ -58,8 +58,9 @@ write_db $build_dir/place_global.odb
 
 # Share tie cells between nearby loads
 # The floorplan gives every tie load a cell of its own, about 6,200 of them, and they take the
-# sites that diodes and repair buffers need beside the packed cells. Loads within one square of
-# the sharing distance now share a cell, up to the tie fanout. Macro pins keep their own cells.
+# sites that diodes and repair buffers need beside the packed cells, in the channels most of all,
+# where every bank's mask and test pins are tied. Loads within one square of the sharing distance
+# now share a cell, up to the tie fanout, and a macro's pins share only among themselves.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set bin [expr {round($tie_share_distance * $dbu)}]
 set shared 0
@@ -70,9 +71,11 @@ foreach tie [list $tie_hi $tie_lo] {
         set net [[$inst findITerm $port] getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]]} continue
         set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        set owner [expr {[[[$load getInst] getMaster] isBlock] ? [[$load getInst] getName] : ""}]
+        set box [$load getBBox]
+        dict lappend bins [list $owner [expr {[$box xCenter] / $bin}] [expr {[$box yCenter] / $bin}]] $inst
     }
     dict for {key insts} $bins {
         for {set first 0} {$first < [llength $insts]} {incr first $tie_fanout} {

@@ -297,66 +297,80 @@ dict for {group pins} $groups {
         pixel_port { set target [expr {$core_latency - $port_leaf_delay}] }
         default { set target $core_latency }
     }
-    lappend hung [dict create group $group pins $pins buffer $buffer target $target hang 0.3 done 0]
+    lappend hung [dict create group $group pins $pins buffer $buffer target $target hang 0.3]
     incr index
 }
 
-# Place the taps, then correct the buffer delay guess from the result and move the taps that missed
-# Each tap net takes one hung buffer at most, so that no tree net gets much extra load. A tap that
-# would clock the pins late costs three times as much as one that is early by as much, since an
-# early buffer is delayed to its target below and a late one cannot be mended.
-for {set trial 0} {$trial < 4} {incr trial} {
-    set moved 0
-    foreach entry $hung {
-        if {[dict get $entry done]} continue
-        set input [[dict get $entry buffer] findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        lassign [[dict get $entry buffer] getLocation] buffer_x buffer_y
-        set best ""
-        set best_cost Inf
-        foreach tap $taps {
-            lassign $tap tap_net driver
-            set distance Inf
-            set taken [expr {[llength [$tap_net getITerms]] > $cts_cluster_size}]
-            foreach load [$tap_net getITerms] {
-                if {[string match hung_clock_buffer* [[$load getInst] getName]]} { set taken 1; break }
-                lassign [[$load getInst] getLocation] x y
-                set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
-            }
-            if {$taken} continue
-            set miss [expr {[clock_arrival $driver] + [dict get $entry hang] - [dict get $entry target]}]
-            set cost [expr {($miss > 0 ? 3 * $miss : -$miss) + $distance * 0.0005}]
-            if {$cost < $best_cost} { set best_cost $cost; set best $tap }
-        }
-        $input connect [lindex $best 0]
-        incr moved
+# Hang each buffer from the tap that clocks its pins nearest their target
+# The taps are ranked by their own arrival plus a guess of the hung buffer's delay and by distance,
+# and the three best are each tried and timed. The guess then takes the delay measured on them, and
+# the three best untried taps of a second ranking are tried too. A tap that clocks the pins late
+# counts three times as much as one that is early by as much, since an early buffer is delayed to
+# its target below and a late one cannot be mended. Each tap net takes one hung buffer at most, so
+# that no tree net gets much extra load.
+proc hung_arrival {entry} {
+    set arrival 0.0
+    foreach pin [dict get $entry pins] {
+        set arrival [expr {$arrival + [clock_arrival $pin] / [llength [dict get $entry pins]]}]
     }
-    if {!$moved} break
-    estimate_parasitics -placement
-    set updated {}
-    foreach entry $hung {
-        set driver [lindex [lsearch -inline -index 0 $taps [[[dict get $entry buffer] findITerm A] getNet]] 1]
-        set arrival 0.0
-        foreach pin [dict get $entry pins] {
-            set arrival [expr {$arrival + [clock_arrival $pin] / [llength [dict get $entry pins]]}]
-        }
-        dict set entry hang [expr {$arrival - [clock_arrival $driver]}]
-        dict set entry done [expr {abs($arrival - [dict get $entry target]) < $sram_clock_tolerance}]
-        lappend updated $entry
-    }
-    set hung $updated
+    return $arrival
 }
+foreach entry $hung {
+    set input [[dict get $entry buffer] findITerm A]
+    lassign [[dict get $entry buffer] getLocation] buffer_x buffer_y
+    set free {}
+    foreach tap $taps {
+        lassign $tap tap_net driver
+        set distance Inf
+        set taken [expr {[llength [$tap_net getITerms]] > $cts_cluster_size}]
+        foreach load [$tap_net getITerms] {
+            if {[string match hung_clock_buffer* [[$load getInst] getName]]} { set taken 1; break }
+            lassign [[$load getInst] getLocation] x y
+            set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
+        }
+        if {!$taken} { lappend free [list $tap_net [clock_arrival $driver] $distance] }
+    }
+    set hang [dict get $entry hang]
+    set tried {}
+    set best ""
+    set best_score Inf
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set ranked {}
+        foreach tap $free {
+            lassign $tap tap_net arrival distance
+            if {$tap_net in $tried} continue
+            set miss [expr {$arrival + $hang - [dict get $entry target]}]
+            lappend ranked [list $tap [expr {($miss > 0 ? 3 * $miss : -$miss) + $distance * 0.0005}]]
+        }
+        set hangs {}
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 2] {
+            lassign [lindex $candidate 0] tap_net arrival
+            lappend tried $tap_net
+            if {[$input getNet] ne "NULL"} { $input disconnect }
+            $input connect $tap_net
+            estimate_parasitics -placement
+            set reached [hung_arrival $entry]
+            lappend hangs [expr {$reached - $arrival}]
+            set miss [expr {$reached - [dict get $entry target]}]
+            set score [expr {$miss > 0 ? 3 * $miss : -$miss}]
+            if {$score < $best_score} {
+                set best_score $score
+                set best $tap_net
+            }
+        }
+        if {[llength $hangs]} { set hang [expr {[tcl::mathop::+ {*}$hangs] / [llength $hangs]}] }
+    }
+    $input disconnect
+    $input connect $best
+}
+estimate_parasitics -placement
 
 # Delay the hung buffers that clock their pins early
 set padded 0
 for {set round 0} {$round < 12} {incr round} {
     set inserted 0
     foreach entry $hung {
-        set arrival 0.0
-        foreach pin [dict get $entry pins] {
-            set arrival [expr {$arrival + [clock_arrival $pin] / [llength [dict get $entry pins]]}]
-        }
-        set gap [expr {[dict get $entry target] - $arrival}]
+        set gap [expr {[dict get $entry target] - [hung_arrival $entry]}]
         if {$gap < $sram_clock_tolerance} continue
         set buffer [dict get $entry buffer]
         lassign [$buffer getLocation] x y

@@ -52,8 +52,8 @@ set stream [open $report_dir/floorplan_derivation.txt w]
 puts $stream $derivation
 close $stream
 
-# Create the die, rows and routing tracks
-set core_x0 $core_margin
+# Create the die, rows and routing tracks, the core starting on a site
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]

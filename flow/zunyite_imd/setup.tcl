@@ -71,6 +71,7 @@ set mode_offset 120.0
 set inbuf_offset 160.0
 set read_region_width 60.0
 set read_region_density 0.5
+set channel_fill 0.85
 set mouth_margin 2.0
 set pin_layer(side) Metal3
 set pin_layer(north) Metal2
