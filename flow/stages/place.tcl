@@ -326,6 +326,31 @@ dict for {key pins} $loads {
 }
 puts "place: $index macro input nets get a $channel_input_buffer in each channel they reach"
 
+# Drive the mode memory's inputs from buffers just below its pins
+# The memory has no channel, and a hold buffer that repair left on a long wire gave its write
+# data 1.0 ns of slew in R10. One buffer for each group of nearby pins keeps that wire short.
+set mode_memory [find_inst $mode_master u_nbr_store.u_mode_mem.u_macro]
+set below [expr {[micron [[$mode_memory getBBox] yMin]] - $halo - $row_height}]
+set index 0
+foreach iterm [$mode_memory getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+    set driver ""
+    foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+    if {$driver eq "" || [regexp {^sg13g2_tie} [[$driver getMaster] getName]]} continue
+    set pins [lmap other [$net getITerms] {
+        if {[$other isInputSignal] && [$other getInst] eq $mode_memory} { set other } else continue
+    }]
+    if {[lindex $pins 0] ne $iterm} continue
+    set name mode_input_$index
+    insert_buffer -buffer_cell $channel_input_buffer -net [get_nets [$net getName]] \
+        -load_pins [lmap pin $pins { get_pins [$mode_memory getName]/[[$pin getMTerm] getName] }] \
+        -location [list [micron [[$iterm getBBox] xCenter]] $below] -buffer_name $name -net_name ${name}_net
+    incr index
+}
+puts "place: $index mode memory input nets get a $channel_input_buffer below the pins"
+
 # Drive each context memory output from a strong buffer in its channel
 set context [find_inst $context_master u_nbr_store.u_ctx_mem.u_macro]
 set index 0

@@ -194,6 +194,20 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts [format "clock: %d delay cells ahead of clock gates, toward %.3f ns" $delays $target]
 
+# Report the latency of each gated branch against the free registers
+set free_flops {}
+foreach inst $clocked {
+    if {[clock_gate_above [$inst findITerm CLK]] eq ""} { lappend free_flops $inst }
+}
+set stream [open $report_dir/gate_latency.rpt w]
+puts $stream [format "%-60s %6s %9s %9s" "branch (placement estimate, slow corner)" flops "mean, ns" "gap, ns"]
+puts $stream [format "%-60s %6d %9.3f %9.3f" "free registers" [llength $free_flops] [mean_flop_arrival $free_flops] 0.0]
+dict for {name flops} $gated {
+    set mean [mean_flop_arrival $flops]
+    puts $stream [format "%-60s %6d %9.3f %9.3f" $name [llength $flops] $mean [expr {$mean - [mean_flop_arrival $free_flops]}]]
+}
+close $stream
+
 # Sort the flops by clock
 set core_flops {}
 set config_flops {}
