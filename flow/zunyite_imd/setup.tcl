@@ -109,6 +109,7 @@ set cts_gate_diameter 150
 set cts_leaf_slew 0.2
 set cts_leaf_span 100
 set cts_leaf_reach 200
+set cts_gate_reach 60
 set cts_leaf_buffer sg13g2_buf_4
 set cts_split_buffer sg13g2_buf_8
 set cts_buffer_distance 300
