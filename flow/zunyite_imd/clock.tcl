@@ -84,29 +84,33 @@ estimate_parasitics -placement
 # Global placement keeps a gate beside its enable logic, and the tree builder roots the gated tree
 # at the gate's registers. The gate's own output then drove the wire between them, and one context
 # gate in u_nbr_store took 1.07 ns with 1.16 ns of slew on the global routes of a trial run.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set driven 0
-foreach inst [$block getInsts] {
-    if {![regexp {gcp} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm GCLK]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    lassign [$inst getLocation] gate_x gate_y
-    set far 0
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        lassign [[$load getInst] getLocation] x y
-        if {abs($x - $gate_x) + abs($y - $gate_y) > $cts_gate_reach * $dbu} { set far 1 }
+proc drive_clock_gates {} {
+    global cts_gate_reach cts_split_buffer
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set driven 0
+    foreach inst [$block getInsts] {
+        if {![regexp {gcp} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] gate_x gate_y
+        set far 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            if {abs($x - $gate_x) + abs($y - $gate_y) > $cts_gate_reach * $dbu} { set far 1 }
+        }
+        if {!$far} continue
+        set buffer [insert_buffer -buffer_cell $cts_split_buffer -net [get_nets [$net getName]] \
+            -location [list [micron $gate_x] [micron $gate_y]] -buffer_name clock_gate_drive \
+            -net_name clock_gate_drive_net]
+        [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+        incr driven
     }
-    if {!$far} continue
-    set buffer [insert_buffer -buffer_cell $cts_split_buffer -net [get_nets [$net getName]] \
-        -location [list [micron $gate_x] [micron $gate_y]] -buffer_name clock_gate_drive_$driven \
-        -net_name clock_gate_drive_net_$driven]
-    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
-    incr driven
+    estimate_parasitics -placement
+    puts "clock: $driven clock gates with far loads drive them through a $cts_split_buffer"
 }
-estimate_parasitics -placement
-puts "clock: $driven clock gates with far loads drive them through a $cts_split_buffer"
+drive_clock_gates
 
 # Split clock nets that drive more than eight pins, or whose far registers see a slow edge
 # The tree builder leaves up to 32 leaf buffers on the first buffer behind a clock gate, and it
@@ -114,6 +118,7 @@ puts "clock: $driven clock gates with far loads drive them through a $cts_split_
 # in u_nbr_store run along the whole bank column. One leaf drove registers 650 um away, whose
 # routed clock slew was 0.41 ns. Each group of nearby pins on such a net gets a buffer of its own,
 # and the new nets are visited again until every clock net drives eight pins.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split 0
 set nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else continue }]
 while {[llength $nets]} {
@@ -471,5 +476,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 
 # Repair the slew of the delay cells that hold repair put on long wires
 repair_design
+legalize_placement
+
+# Drive the gates again whose tree roots legalization moved away, as out of a full channel
+drive_clock_gates
 legalize_placement
 check_placement -verbose

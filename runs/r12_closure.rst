@@ -1,0 +1,82 @@
+R12 Register copies, sign-off's views in the flow, and room beside the fences
+=============================================================================
+
+R10 missed setup by 0.898 ns and left 21 SRAM input pins over the slew limit.
+Reading its reports gave these causes:
+
+* One register, ``u_nbr_store.bank_data_lower_q``, drove the 2:1 selects of
+  all three bank channels, and one lambda register, merged by synthesis with a
+  bit of the quantizer shift, fed all five cost lanes.
+* Placement and tree estimates were optimistic by 0.59 ns on average over the
+  20 worst paths. The flow's Metal5 capacitance was less than half the
+  extracted figure, the flow timed with a later revision of the cell Liberty
+  (0.1.4) than sign-off reads (0.1.3), and sign-off scales the extracted
+  capacitance by 1.12 at the slow corner, which the flow's own ECO did not.
+  ``runs/excerpts/r10_estimates.txt`` holds the nets and paths.
+* Hold buffers that repair put on the context memory's inputs were dropped on
+  the memory's halo, outside every fence, and the legalizer moved them 90 um
+  north of the memory, where they drove the pins with 1.5 ns of slew.
+* The legalizer keeps every cell out of a fence that is not its own, so the
+  antenna diodes for gates in the channels and the read box were moved up to
+  420 um away or found no site (``DPL-0036`` in R11).
+
+Changes
+-------
+
+The RTL gives each bank pair its own select register (``bank_pair_select``)
+and each lane its own lambda register. The flow places each select register in
+its channel with a buffer for every 16 selects, shares tie cells between
+nearby loads (3,294 fewer, 553 left on the macros' tied pins against 1,440),
+moves cells that repair drops on the column into the nearest channel with
+room, and dissolves the fences after global routing. It times with
+sign-off's Liberty, estimates wires with per-layer figures fitted to R10's
+extraction, scales extracted capacitance per corner as sign-off does, and
+repairs slew, capacitance and setup once more on the global routes. Early
+clock gates get delay cells ahead of them, and a gate whose output runs more
+than 60 um to its tree gets a buffer beside it. The hung SRAM clock buffers are
+tried on six taps each and timed. The mode memory's inputs get buffers below
+its pins. The core is fixed at the frozen outline.
+
+Trials
+------
+
+The trials ran from copies of the working tree, each from a stage of an
+earlier trial where its inputs were unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it tried
+     - Result
+   * - T1
+     - R10's RTL, Liberty and estimates, with tie sharing, the per-channel
+       select buffers, the channel adoption, gate delays and the routing
+       stage's repair on global routes
+     - Placement -0.341 ns, tree -0.507 ns, global routes -1.529 ns before
+       and -0.558 ns after repair. The antenna rounds after detailed routing
+       placed every diode (13 nets, then 1), where R11 had stopped.
+   * - T2
+     - All of the above with the RTL copies, sign-off's Liberty and the fitted
+       estimates
+     - Placement -0.099 ns (neighbor read -0.063 ns). The tree stage stopped
+       in legalization (``DPL-0016``): the context channel was 72% full after
+       placement, and the adoption moved 118 more cells into it.
+   * - T3
+     - A tap choice that prefers early taps and delays them after
+     - Worse: two bank clocks 0.97 ns and the pixel-port leaves 0.7 ns late.
+       The guess of the hung buffer's delay was far off for distant taps.
+   * - T4
+     - Macro tie pins shared, adoption limited to 85% of a channel's rows,
+       six taps tried and timed for each hung buffer
+     - Tree -0.104 ns, TNS -0.270 ns, hold +0.039 ns. Bank pair 0 still
+       0.33 ns late. On global routes -1.689 ns before repair and -0.353 ns
+       after, hold -0.814 ns: a context clock gate drove its tree's root
+       through 1.07 ns and 1.16 ns of slew.
+   * - T5
+     - Two rankings of three taps, the second with the measured delay
+     - Every SRAM clock within 0.15 ns of its target.
+
+R12 is ``make signoff RECORD=--record`` from a clean checkout of 7a4f089,
+which adds a buffer beside each clock gate whose output runs more than 60 um
+(three gates) and the mode memory's input buffers.
