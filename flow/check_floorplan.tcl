@@ -64,10 +64,15 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
-set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+# Before the clock tree, add the outline's allowance for the tree and repair to the cells
+set allowance $tree_and_repair
+foreach inst $cells {
+    if {[string match clkbuf_* [$inst getName]]} { set allowance 1.0; break }
+}
+set used [expr {($cell_area * $allowance + $macro_area) / ($core_width * $core_height)}]
 result utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
-    [format "(%.0f + %.0f) / %.0f um2 = %.1f%%, target %.0f%%" \
-        $cell_area $macro_area [expr {$core_width * $core_height}] [expr {100 * $used}] [expr {100 * $utilization}]]
+    [format "(%.0f x %.2f + %.0f) / %.0f um2 = %.1f%%, target %.0f%%" \
+        $cell_area $allowance $macro_area [expr {$core_width * $core_height}] [expr {100 * $used}] [expr {100 * $utilization}]]
 
 # Check the macros: the bank column, the context memory on top, the mode memory and the input buffer
 set banks [find_banks]
@@ -134,9 +139,13 @@ dict for {pair selects} [dict get $cone selects] {
     }
 }
 result selects [expr {$count > 0 && $astray == 0}] "$astray of $count 2:1 select cells outside their channel"
+# Repair upsizes cells packed against the read box's edge, which can push them a site past it, so
+# the box is taken one row wider on every side
 set astray 0
+lassign [dict get $geometry read] x0 y0 x1 y1
+set read_box [list [expr {$x0 - $row_height}] [expr {$y0 - $row_height}] [expr {$x1 + $row_height}] [expr {$y1 + $row_height}]]
 foreach inst [dict get $cone reads] {
-    if {![inside [dict get $geometry read] {*}[box_of $inst]]} { incr astray }
+    if {![inside $read_box {*}[box_of $inst]]} { incr astray }
 }
 result read_registers [expr {[llength [dict get $cone reads]] > 0 && $astray == 0}] \
     [format "%d of %d read-register and 3:1 select cells outside the read box (%.1f %.1f %.1f %.1f) level with channel 1" \

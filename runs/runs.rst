@@ -170,3 +170,33 @@ run used, and the flow's commit where it matters.
      - not run
      - 
      - r09_channel_buffers.rst
+   * - T1 (trial)
+     - working tree after 9ad83e5, RTL 099fd4a
+     - global routing; stopped for T4
+     - -0.558 on global routes
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - r12_closure.rst
+   * - T2 (trial)
+     - working tree after b477806
+     - clock tree; stopped in legalization (DPL-0016)
+     - -0.099 after placement
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - r12_closure.rst
+   * - T4 (trial)
+     - fd8c811 with the first tap search
+     - ECO
+     - -0.454 extracted after routing
+     - -4.2
+     - -0.453
+     - 0
+     - not run
+     - 
+     - r12_closure.rst
