@@ -733,9 +733,10 @@ straight from flops and has several nanoseconds to spare, but address and
 enables pass one 2:1 select between a staged read and a staged write, which the
 registered pair start drives from the pixel-port fence, so they keep less than
 a nanosecond. The two sides share about 0.4 ns after routing, so the lead
-cannot grow much. Routed wires in the channels carry about three times the
-capacitance that placement estimates, so a read that closes at placement can
-miss after extraction.
+cannot grow much. The routed channel outputs run up to 1.9 times the length
+that placement estimates, so a read that closes at placement can still miss
+after extraction. In R12 the read closed at -0.060 ns after placement and
+missed by 0.262 ns after routing and the ECO.
 
 Clock trees
 ~~~~~~~~~~~

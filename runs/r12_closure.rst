@@ -80,3 +80,60 @@ earlier trial where its inputs were unchanged.
 R12 is ``make signoff RECORD=--record`` from a clean checkout of 7a4f089,
 which adds a buffer beside each clock gate whose output runs more than 60 um
 (three gates) and the mode memory's input buffers.
+
+Results
+-------
+
+R12 ran 8 threads from an empty build folder. Stage times: synthesis 69 s,
+floorplan 20 s, placement 328 s, clock trees 899 s, routing 3,106 s, ECO
+1,752 s, finishing 236 s. The tap search for the hung SRAM clocks takes most
+of the clock stage. Synthesis gives 47,351 cells, and the floorplan stage
+counts 51,067 cells and 728,220 um2 with the scan flops, which the frozen core
+would fill to 53.2% by the outline's rule.
+
+Worst setup slack at the slow corner, stage by stage, on the flow's estimates
+and then its own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - WNS, ns
+     - TNS, ns
+     - Hold, ns
+   * - After placement
+     - -0.060
+     - -0.088
+     - 
+   * - After the clock trees
+     - -0.050
+     - -0.094
+     - +0.035
+   * - Global routes, before repair
+     - -1.658
+     - 
+     - 
+   * - Global routes, after repair
+     - -0.354
+     - 
+     - -0.179
+   * - Extracted after detailed routing
+     - -0.344
+     - -2.5
+     - -0.306
+   * - Extracted after the ECO
+     - -0.262
+     - -1.951
+     - +0.019
+
+Repair on the global routes predicted the extracted slack within 0.01 ns.
+Placement and tree estimates are still 0.29 ns optimistic on the worst paths,
+against 0.59 ns with R10's figures, because the routed channel outputs detour
+and per-layer figures cannot model that. The ECO fixed 186 hold endpoints with
+174 buffers and took setup from -0.344 to -0.293 ns on its own estimate.
+
+The clock stage put every SRAM clock within 0.15 ns of its target (bank pairs
+0-2 at 2.943, 2.837 and 2.756 ns for 2.797 ns, the input buffer 0.21 ns
+late), drove three far clock gates through a buffer, and put twelve delay cells
+ahead of early gates. ``reports/gate_latency.rpt`` lists every gated branch
+against the free registers.
