@@ -590,7 +590,9 @@ cells and 725,448 um2, and the outline follows from the rule below:
 
 With the width twice the height and rows of 3.78 um, that is a core of
 2,464.80 x 1,232.28 um, which the floorplan puts on the site grid as
-2,464.32 x 1,232.28 um inside a margin of 11.34 um. These figures are fixed
+2,464.32 x 1,232.28 um inside a margin of 11.34 um, in a die of 2,487.18 x
+1,254.96 um (3,121,311 um2, R12). The core starts on the first site at or
+beyond the margin. These figures are fixed
 in the flow's settings, so that an RTL change after the freeze leaves the
 die where it is. The floorplan stage still measures each netlist and stops
 if it would fill the core more than two points away from 53%.

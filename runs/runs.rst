@@ -200,3 +200,13 @@ run used, and the flow's commit where it matters.
      - not run
      - 
      - r12_closure.rst
+   * - R12 clean checkout
+     - bbeed22
+     - GDS, whole sign-off, own checks
+     - -0.262
+     - -1.95
+     - -0.002
+     - 0
+     - 0
+     - 827,424
+     - r12_closure.rst
