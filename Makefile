@@ -36,7 +36,7 @@ define openroad_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all release synth floorplan place cts route eco finish views flow-ci check-floorplan check-routed test flow-tests \
+.PHONY: all release synth floorplan place cts route eco finish views handoff-tables flow-ci check-floorplan check-routed test flow-tests \
     model-check function-check early-check fourstate scan-shift picture signoff clean FORCE
 all: finish
 
@@ -130,6 +130,12 @@ $(VIEWS)/zunyite_imd.%.lib: $(BUILD)/final.odb flow/stages/views.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	CORNER=$* VIEW_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) STAGE_INPUT=$(BUILD)/final.odb \
 	    $(OPENROAD) flow/stages/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# Pin and macro tables of the routed block for the integration notes, from the files already written
+# RUN=R12 names the run in the tables' header.
+RUN :=
+handoff-tables: $(BUILD)/final.def $(BUILD)/views/zunyite_imd.lef
+	$(PYTHON) flow/handoff_tables.py $^ doc/generated $(if $(RUN),--run $(RUN))
 
 # Hold the placed design and the settings to the floorplan and scan targets
 check-floorplan: $(BUILD)/place.odb

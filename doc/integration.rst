@@ -7,6 +7,33 @@ two output streams on the east edge, and its configuration, clock, reset and
 scan pins on the north edge. The ports and registers are in
 :doc:`interface`.
 
+Pins
+----
+
+The tables below list the block's pins by edge, as the abstract of the routed
+block has them. Bits of a bus are grouped where they are consecutive on one
+edge and one layer. Positions are pin centres in um from the block's
+lower-left corner, x along the north and south edges and y along the west and
+east edges. In R12 every signal pin is 0.30 um wide and reaches 1.00 um into
+the block. The supply pins are described under Power.
+
+.. include:: generated/pins.rst
+
+Macro placement
+---------------
+
+The nine SRAM macros are fixed as listed below. The origin is the DEF
+placement point in um, the orientation is given in DEF and in the flow's
+terms, and the pin column gives the edge that the macro's signal pins face
+after orientation.
+
+The six ``u_bank`` macros hold the neighbor rows, word ``w`` in bank
+``2 w[10:9] + w[8]`` at row ``w[7:0]``, so each bank pair holds 512
+consecutive words and reads them out through the 2:1 select in its own
+channel. The full map is in :doc:`specification`, section Bank map.
+
+.. include:: generated/macros.rst
+
 Clocks
 ------
 
@@ -47,44 +74,104 @@ for a frame-store writer across the die. The pixel input is budgeted at
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps. TopMetal2 is free for the
-chip's grid, which joins the block from above. The block's own static IR drop
-budget is part of the 2.5% per rail of the product; the chip's grid takes the
-rest, since the two drops add.
+The block's supply pins are ``VDD`` and ``VSS``, and the abstract has both on
+TopMetal1. In R12 each pin is 49 straps of 2.20 um that run the full height
+of the block at a pitch of 50.4 um, plus a short shape where each strap meets
+the north and south edges. Each ``VSS`` strap lies 25.2 um west of a ``VDD``
+strap. The abstract obstructs Metal1 to TopMetal1 over the whole block.
+TopMetal2 is free for the chip's grid, which joins the straps from above.
+
+The product allows a static IR drop of 2.5% per rail, and the drop of the
+chip's grid adds to the block's own. The block's figures below come from
+sign-off's static analysis of run R12, at 21.1 mW of workload power, with the
+supplies fed at the block's TopMetal1 straps. Your grid may take the rest, up
+to the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Allowed in total
+     - Block, R12 sign-off
+     - Left for the chip's grid
+   * - ``VDD``
+     - 2.5%
+     - 0.10% (1.24 mV)
+     - 2.40%
+   * - ``VSS``
+     - 2.5%
+     - 0.05%
+     - 2.45%
 
 Timing
 ------
 
 The block is one level with no hardened block inside it, so its sign-off
 timing is flat already and no timing across a hierarchy needs checking here.
-At the chip, the block is timed by its Liberty views. The clock pins' skew
+At the chip, the block is timed by its Liberty models. The clock pins' skew
 limit under Clocks is the one figure that you must hold outside the block for
 the paths between its two clocks.
+
+The Liberty models time the functional mode only. Each is written from the
+routed block and its extracted wires under the functional constraints
+(``zunyite_imd.func.sdc``). The SRAM arcs inside them come from the kit's
+Liberty views of the macros at the model's own corner. The slow and fast
+models take the extracted capacitance scaled by 1.12 and 0.88, as sign-off
+scales it. The models are written without the ports' driving cell, which
+would otherwise be added to every arc.
+
+Shift mode is not modeled. To time the scan chains you read the block's
+netlist (``final.v``) and parasitics (``zunyite_imd.spef``) in place of the
+model, with the kit's standard-cell and SRAM Liberty views, and time the
+chains flat at the chip. Both files are among the hand-off views. The SPEF is
+the one extraction and is not scaled, so scale its capacitance at the slow
+and fast corners as the models do. The block's shift constraints
+(``zunyite_imd.shift.sdc``) hold the chains' port budgets, but like the
+functional constraints they source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which sets the budgets against the mean register clock
+arrival. That file belongs to the sign-off tool and is not a hand-off file,
+so the shift constraints can be read only where it is installed. Elsewhere
+you give the chains' budgets in your own test-mode constraints.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/zunyite_imd/views/``:
+``make views`` writes the hand-off views into ``build/zunyite_imd/views/``,
+and runs the flow through ``make finish`` first where a stage is out of date.
+``make handoff-tables`` writes the pin and macro tables above from the routed
+block's ``final.def`` and abstract, without running any stage. ``RUN=R12``
+names the run in the tables' titles.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Target
    * - ``final.gds``
      - Layout with the standard cells and the nine SRAM macros merged in
+     - ``make views``
    * - ``zunyite_imd.lef``
-     - Abstract with the pins and the obstructions of Metal1 to Metal5
+     - Abstract with the pins and the obstructions of Metal1 to TopMetal1
+     - ``make finish``, also run by ``make views``
    * - ``final.v``
      - Final netlist, fill left out
+     - ``make views``
    * - ``zunyite_imd.slow.lib``, ``.typ.lib``, ``.fast.lib``
      - Timing models of the functional mode, each written in a session with only its own corner loaded
+     - ``make views``
    * - ``zunyite_imd.spef``
-     - Parasitics of the routed block, from the kit's one set of extraction rules
+     - Parasitics of the routed block, from the kit's one set of extraction rules, not scaled
+     - ``make views``
    * - ``zunyite_imd.func.sdc``, ``zunyite_imd.shift.sdc``
      - Constraints of both modes
+     - ``make views``
+   * - ``doc/generated/pins.rst``, ``doc/generated/macros.rst``
+     - Pin table by edge and SRAM macro table, as included above
+     - ``make handoff-tables``
 
-The timing models are written without the ports' driving cell, which the
-model would otherwise add to every arc. The bank map and the macro placement
-are in :doc:`specification`. The withdrawn 512x64 macro is checked to be
-absent from the netlist, the LEF and the Liberty files as they are written.
+None of these files is committed except the two generated tables. The
+withdrawn 512x64 macro is checked to be absent from the netlist, the LEF and
+the Liberty files as they are written. ``make handoff-tables`` stops unless
+the routed block holds nine SRAM macros and none of them is the withdrawn
+one.
