@@ -138,6 +138,19 @@ puts [format "place: %d pixel port cells, %.0f um2, moved into %s" $count $port_
 # blockages keep them between the banks.
 set cone [neighbor_read_cone]
 set geometry [neighbor_geometry [dict get $cone read_area]]
+
+# Remove the buffers that timing-driven placement left on the cone's old wires, before packing
+# A cell behind such a buffer found no packed driver and took the channel mouth as its target: in
+# R12, 31 cells of pair 2's select sat up to 600 um east of the pins that feed them, and the
+# 2:1 select's weak output drove that wire (0.61 ns on the worst bank 5 read path).
+# RSZ-0026 counts every buffer that the resizer removed in this session, timing-driven placement's
+# included, so the count printed below is taken from the database.
+set stale [lmap inst [dict get $cone buffers] { $inst getName }]
+if {[llength $stale]} { remove_buffers {*}$stale }
+set left [llength [lmap name $stale { if {[$block findInst $name] ne "NULL"} { set name } else continue }]]
+puts "place: removed [expr {[llength $stale] - $left}] of [llength $stale] buffers from the read cone"
+
+# Pack each pair's select, every cell at the mean x of its drivers
 dict for {pair cells} [dict get $cone selects] {
     lassign [dict get $geometry strip $pair] x0 y0 x1 y1
     set target [dict create]
@@ -161,16 +174,9 @@ dict for {pair cells} [dict get $cone selects] {
     }
     pack_cells [dict get $geometry strip $pair] \
         [lmap inst $cells { list $inst [expr {[dict exists $target $inst] ? [dict get $target $inst] : $x1 - 20.0}] }]
-    puts "place: [llength $cells] cells of pair $pair's 2:1 select in [dict get $geometry strip $pair]"
+    set unplaced [expr {[llength $cells] - [dict size $target]}]
+    puts "place: [llength $cells] cells of pair $pair's 2:1 select in [dict get $geometry strip $pair], $unplaced without a driver in the cone"
 }
-
-# Remove the buffers that timing-driven placement left on the cone's old wires
-# RSZ-0026 counts every buffer that the resizer removed in this session, timing-driven placement's
-# included, so the count printed below is taken from the database.
-set stale [lmap inst [dict get $cone buffers] { $inst getName }]
-if {[llength $stale]} { remove_buffers {*}$stale }
-set left [llength [lmap name $stale { if {[$block findInst $name] ne "NULL"} { set name } else continue }]]
-puts "place: removed [expr {[llength $stale] - $left}] of [llength $stale] buffers from the read cone"
 
 # Drive each select output that leaves its channel from a strong buffer beside it
 set read_cells [dict get $cone reads]

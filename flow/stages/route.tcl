@@ -34,7 +34,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_passes 5
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_repair_passes
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion

@@ -67,6 +67,24 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
+# Take the pair select registers off the clock net as well
+# Each sits in the middle of its pair's channel, between the banks. The tree builder clustered two
+# of them with registers on both sides of the column, on one net that ran from x = 63 to 984 um,
+# and left 419 ps of clock slew at them and 0.70 ns of lateness at a scan chain's first register
+# on the same net (R12). They are clocked below from their bank pair's buffer, with the banks'
+# lead, which the select path gains; their data had 4.7 ns to spare in R12.
+set select_clock_pins {}
+foreach inst [find_flops] {
+    if {![string match $select_register_pattern [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk"} {
+        error "clock: [$inst getName] is not clocked from clk"
+    }
+    $iterm disconnect
+    lappend select_clock_pins $iterm
+}
+if {[llength $select_clock_pins] != 3} { error "clock: [llength $select_clock_pins] pair select registers, expected 3" }
+
 # Build both trees
 # Clock gates count as macro sinks, so they get the same cluster limits as the flops. Dummy loads
 # are left out, because the tree builder finds no LEF master for its inverter here (CTS-0118).
@@ -244,6 +262,7 @@ close $stream
 set core_flops {}
 set config_flops {}
 foreach inst [find_flops] {
+    if {[string match $select_register_pattern [$inst getName]]} continue
     if {[port_source [$inst findITerm CLK]] eq "axi_clk"} { lappend config_flops $inst } else { lappend core_flops $inst }
 }
 set core_latency [mean_flop_arrival $core_flops]
@@ -277,6 +296,25 @@ set port_leaf_delay [expr {[mean_flop_arrival $port_flops] - $leaf_inputs}]
 puts [format "clock: %d pixel port registers at %.3f ns on %d leaf buffers" [llength $port_flops] \
     [mean_flop_arrival $port_flops] [dict size $port_leaves]]
 
+# Find the leaf buffers of scan chain heads that the tree clocks late
+# The tree builder fed a leaf west of the column from a net east of it, so the head of chain 1 was
+# clocked 0.70 ns after the mean in R12 and missed hold by 2 ps behind scan_in[1]. Such a leaf is
+# hung from a tap of its own, like the pixel port's.
+set head_leaves [dict create]
+foreach inst [port_cone [ports_matching {scan_in*}]] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {[clock_gate_above $clock] ne "" || [clock_arrival $clock] - $core_latency < $port_clock_window} continue
+    foreach iterm [[$clock getNet] getITerms] {
+        set leaf [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![regexp {^sg13g2_buf} [[$leaf getMaster] getName]]} continue
+        if {[dict exists $port_leaves [$leaf getName]]} continue
+        dict set head_leaves [$leaf getName] [expr {[clock_arrival $clock] - [clock_arrival [$leaf findITerm A]]}]
+        puts [format "clock: chain head %s at %.3f ns, %.3f after the mean, on %s" [$inst getName] \
+            [clock_arrival $clock] [expr {[clock_arrival $clock] - $core_latency}] [$leaf getName]]
+    }
+}
+
 # Hang the SRAM clock pins and the pixel port's leaf buffers from buffers on the register tree
 # That is the tree of the free flops, which the tree builder roots at clk_regs. Each bank pair gets
 # a buffer in its channel, between the two clock pins. One buffer for all six banks, with its net
@@ -285,7 +323,8 @@ puts [format "clock: %d pixel port registers at %.3f ns on %d leaf buffers" [lle
 # in the channel that their pins face.
 set taps {}
 foreach tap [ungated_tree_nets [$block findNet clk_regs]] {
-    if {![dict exists $port_leaves [[[lindex $tap 1] getInst] getName]]} { lappend taps $tap }
+    set driver [[[lindex $tap 1] getInst] getName]
+    if {![dict exists $port_leaves $driver] && ![dict exists $head_leaves $driver]} { lappend taps $tap }
 }
 set groups [dict create]
 set banks [find_banks]
@@ -299,6 +338,11 @@ dict for {name inst} $port_leaves {
     set input [$inst findITerm A]
     $input disconnect
     dict lappend groups pixel_port $input
+}
+dict for {name delay} $head_leaves {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    dict lappend groups chain_head_$name $input
 }
 set hung {}
 set index 0
@@ -338,13 +382,45 @@ dict for {group pins} $groups {
     $buffer setLocation [lindex $spot 0] [lindex $spot 1]
     $buffer setPlacementStatus PLACED
 
+    # Feed the hung buffer from a buffer that will sit beside its tap's driver
+    # A hung buffer's wire on an upper tree net delayed every register below that net: in trial T6
+    # the pixel port's 1,300 um wire put a scan chain head 0.29 ns later, and a chain head's own wire
+    # put four banks 0.18 ns later. The tap then carries one pin and a short wire.
+    set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] hung_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block hung_clock_tap_net_$index]
+    $tap_net setSigType CLOCK
+    [$tap_buffer findITerm X] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    $tap_buffer setOrient [lindex $spot 2]
+    $tap_buffer setLocation [lindex $spot 0] [lindex $spot 1]
+    $tap_buffer setPlacementStatus PLACED
+
     switch -glob $group {
         bank_pair_* { set target [expr {$read_latency - $bank_clock_lead}] }
         pixel_port { set target [expr {$core_latency - $port_leaf_delay}] }
+        chain_head_* { set target [expr {$core_latency - [dict get $head_leaves [string range $group 11 end]]}] }
         default { set target $core_latency }
     }
-    lappend hung [dict create group $group pins $pins buffer $buffer target $target hang 0.3]
+    lappend hung [dict create group $group pins $pins buffer $buffer tap $tap_buffer target $target hang 0.4]
     incr index
+}
+
+# Clock each pair select register from the nearest bank pair's buffer, which lies in its channel
+foreach iterm $select_clock_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set distance Inf
+    foreach entry $hung {
+        if {![string match bank_pair_* [dict get $entry group]]} continue
+        lassign [[dict get $entry buffer] getLocation] buffer_x buffer_y
+        set reach [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}]
+        if {$reach < $distance} {
+            set distance $reach
+            set nearest [dict get $entry buffer]
+        }
+    }
+    $iterm connect [[$nearest findITerm X] getNet]
+    puts [format "clock: %s on %s, %.0f um away" [[$iterm getInst] getName] [$nearest getName] $distance]
 }
 
 # Hang each buffer from the tap that clocks its pins nearest their target
@@ -362,7 +438,8 @@ proc hung_arrival {entry} {
     return $arrival
 }
 foreach entry $hung {
-    set input [[dict get $entry buffer] findITerm A]
+    set tap_buffer [dict get $entry tap]
+    set input [$tap_buffer findITerm A]
     lassign [[dict get $entry buffer] getLocation] buffer_x buffer_y
     set free {}
     foreach tap $taps {
@@ -370,11 +447,11 @@ foreach entry $hung {
         set distance Inf
         set taken [expr {[llength [$tap_net getITerms]] > $cts_cluster_size}]
         foreach load [$tap_net getITerms] {
-            if {[string match hung_clock_buffer* [[$load getInst] getName]]} { set taken 1; break }
+            if {[string match hung_clock_* [[$load getInst] getName]]} { set taken 1; break }
             lassign [[$load getInst] getLocation] x y
             set distance [expr {min($distance, (abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu))}]
         }
-        if {!$taken} { lappend free [list $tap_net [clock_arrival $driver] $distance] }
+        if {!$taken} { lappend free [list $tap_net [clock_arrival $driver] $distance [$driver getInst]] }
     }
     set hang [dict get $entry hang]
     set tried {}
@@ -390,10 +467,12 @@ foreach entry $hung {
         }
         set hangs {}
         foreach candidate [lrange [lsort -real -index 1 $ranked] 0 2] {
-            lassign [lindex $candidate 0] tap_net arrival
+            lassign [lindex $candidate 0] tap_net arrival distance driver
             lappend tried $tap_net
             if {[$input getNet] ne "NULL"} { $input disconnect }
             $input connect $tap_net
+            $tap_buffer setOrient [$driver getOrient]
+            $tap_buffer setLocation {*}[$driver getLocation]
             estimate_parasitics -placement
             set reached [hung_arrival $entry]
             lappend hangs [expr {$reached - $arrival}]
@@ -401,13 +480,16 @@ foreach entry $hung {
             set score [expr {$miss > 0 ? 3 * $miss : -$miss}]
             if {$score < $best_score} {
                 set best_score $score
-                set best $tap_net
+                set best [list $tap_net $driver]
             }
         }
         if {[llength $hangs]} { set hang [expr {[tcl::mathop::+ {*}$hangs] / [llength $hangs]}] }
     }
+    lassign $best tap_net driver
     $input disconnect
-    $input connect $best
+    $input connect $tap_net
+    $tap_buffer setOrient [$driver getOrient]
+    $tap_buffer setLocation {*}[$driver getLocation]
 }
 estimate_parasitics -placement
 
@@ -435,9 +517,37 @@ puts "clock: $padded delay cells ahead of hung buffers"
 foreach entry $hung {
     foreach pin [dict get $entry pins] {
         puts [format "clock: %s/%s at %.3f ns for %.3f, from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-            [clock_arrival $pin] [dict get $entry target] [[[[dict get $entry buffer] findITerm A] getNet] getName]]
+            [clock_arrival $pin] [dict get $entry target] [[[[dict get $entry tap] findITerm A] getNet] getName]]
     }
 }
+
+# Delay the read registers' gate until every bank leads them by the set lead
+# No tap lets a bank buffer reach its target where the channel lies far from the early tree nets:
+# banks 0 and 1 came 0.26 ns late at trial T6's tree, and led their read registers by 0.04 ns.
+# The read registers launch paths with 2.4 ns to spare (R12), so their branch is made later.
+set read_gate [clock_gate_above [[lindex $read_flops 0] findITerm CLK]]
+foreach inst $read_flops {
+    if {[clock_gate_above [$inst findITerm CLK]] ne $read_gate} { error "clock: [$inst getName] is not behind [$read_gate getName]" }
+}
+set bank_latest 0.0
+foreach entry $hung {
+    if {[string match bank_pair_* [dict get $entry group]]} { set bank_latest [expr {max($bank_latest, [hung_arrival $entry])}] }
+}
+set read_delays 0
+for {set round 0} {$round < 12} {incr round} {
+    set gap [expr {$bank_latest + $bank_clock_lead - [mean_flop_arrival $read_flops]}]
+    if {$gap < $sram_clock_tolerance / 2} break
+    lassign [$read_gate getLocation] x y
+    set length [expr {$gap > 0.6 ? "long" : "short"}]
+    set delay [insert_buffer -buffer_cell $axi_delay_cells($length) \
+        -net [get_nets [[[$read_gate findITerm CLK] getNet] getName]] -load_pins [get_pins [$read_gate getName]/CLK] \
+        -location [list [micron $x] [micron $y]] -buffer_name read_gate_delay_$read_delays -net_name read_gate_delay_net_$read_delays]
+    [[[$block findInst [get_full_name $delay]] findITerm X] getNet] setSigType CLOCK
+    incr read_delays
+    estimate_parasitics -placement
+}
+puts [format "clock: %d delay cells ahead of %s, read registers at %.3f ns, latest bank at %.3f" \
+    $read_delays [$read_gate getName] [mean_flop_arrival $read_flops] $bank_latest]
 
 # Delay axi_clk ahead of its tree to the mean arrival of clk
 # The two clocks are timed as synchronous, so their registers must be clocked together.

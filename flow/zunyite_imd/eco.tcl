@@ -23,6 +23,10 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
+# Repair the capacitance and slew that the hold buffers' new wires add
+# In R12 one read register's output ended at 301.5 fF after this stage (limit 300).
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
 # Legalize new and resized cells around the untouched ones
 # The untouched cells are locked for the legalizer, so that their routing stays valid. Buffers
 # that repair drops onto a bank may have to leave the column, hence the placement stage's reach.

@@ -117,6 +117,7 @@ set sram_clock_buffer sg13g2_buf_8
 set bank_clock_buffer sg13g2_buf_8
 set sram_clock_tolerance 0.1
 set bank_clock_lead 0.3
+set port_clock_window 0.25
 set gate_balance_tolerance 0.1
 array set axi_delay_cells {long sg13g2_dlygate4sd3_1 short sg13g2_buf_2}
 
@@ -127,12 +128,19 @@ set layer_adjustment {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 15
 set route_slew_margin 20
 set route_cap_margin 20
+# Repair on the global routes is the last with working buffer moves: the ECO's repair on extracted
+# wires failed every rebuffering (RSZ-0075) in R12. Five passes left 25 endpoints at -0.347 ns
+# there, so repair runs longer and aims past zero.
+set route_setup_margin 0.05
+set route_repair_passes 20
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
 set eco_setup_margin 0.02
-set eco_hold_margin 0.02
+# Sign-off read hold 21 ps worse than this stage's own timing behind scan_in[1] in R12 (-0.002 ns
+# against +0.019 ns), so hold is repaired with twice the old margin.
+set eco_hold_margin 0.04
 set eco_slew_margin 20
 set eco_cap_margin 20
 
