@@ -761,10 +761,27 @@ The flow then changes four things, in this order, before timing repair:
   ``clk``. One buffer for all six banks, whose net ran around the column to
   the three channels, clocked the banks 0.45 ns after the read registers
   instead of 0.3 ns before, with 0.47 ns of slew.
+* The three pair select registers are also taken off the builder's net and
+  clocked from their bank pair's buffer, with the banks' lead. The builder had
+  clustered two of them, in the middle of their channels, with registers on
+  both sides of the column, which gave them 419 ps of clock slew in R12.
 * The pixel-port registers sit in the fence at the far west end of the tree,
   where the clock came about 0.5 ns after the mean. Their leaf buffers are hung
   from a tap of their own so that they arrive at the mean, since the port
-  budgets assume port registers within 0.5 ns of it.
+  budgets assume port registers within 0.5 ns of it. A scan chain's first
+  register that the tree clocks more than 0.25 ns after the mean has its leaf
+  buffer hung the same way. In R12 the builder fed the leaf of chain 1's first
+  register, west of the column, from a net east of it, 0.70 ns late.
+* Each hung buffer is fed through a second buffer placed beside the driver of
+  its tap. The tap net then carries one more pin and a short wire, where the
+  hung buffer's own wire of up to 1.3 mm had slowed every register below the
+  tap. For each hung buffer six taps are tried and timed, and delay cells
+  follow if it comes early. In trial T6 without the feed buffers the bank
+  clocks came up to 0.26 ns after their target, and with them in trial T6b
+  every SRAM clock came within 0.05 ns of it.
+* If a bank still leads its read registers by less than 0.3 ns, the read
+  registers' clock gate gets delay cells until it does. Paths that start at
+  the read registers had 2.4 ns to spare in R12.
 
 ``axi_clk`` passes delay cells ahead of its tree until its registers' mean
 arrival meets that of ``clk``, because the two clocks are timed as
@@ -798,6 +815,13 @@ each group of 16 selects, placed above the group. In R10 one register drove
 all three channels through a chain of sg13g2_buf_1 that repair had sized on
 estimated wires, which took 4.7 ns.
 
+The buffers that timing-driven placement put on the read cone are removed
+before the selects are packed into the channels. Each select cell is packed at
+the mean x of its drivers, and a cell behind such a buffer had no packed
+driver and went to the channel mouth. In R12 that left 31 cells of pair 2's
+select up to 600 um east of the bank pins that feed them, and the weak 2:1
+select output drove that wire for 0.61 ns on the worst bank 5 read.
+
 Wire estimates and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -813,6 +837,17 @@ extracted capacitance by 1.12 at the slow corner and 0.88 at the fast one, so
 the estimates and the flow's own extracted wires take the same scale. Routed
 channel nets are also up to 1.9 times as long as their estimate, which no
 per-layer figure models, so the routing stage repairs slew, capacitance and
-setup once more on the global routes before detailed routing.
+setup once more on the global routes before detailed routing. That repair
+runs for up to 20 passes and aims 0.05 ns past zero, since it is the last
+whose buffering works: on extracted wires the ECO's repair failed every
+rebuffering move in R12 (RSZ-0075) and could only resize and swap pins. With
+five passes and no margin R12 kept 25 endpoints at -0.347 ns after this
+repair, and trial T6 with the longer repair kept 9 at -0.174 ns.
+
+The ECO repairs hold with a margin of 0.04 ns on the extracted wires. In R12,
+with 0.02 ns, sign-off read hold 21 ps worse than the flow behind
+``scan_in[1]``. It then repairs slew and capacitance once more after the hold
+buffers are in, since one read register's output ended the stage at 301.5 fF
+in R12 (limit 300 fF).
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.
