@@ -34,7 +34,7 @@ that covers the fault and its state in this repository.
      - Serious
      - The worst neighbor bit travels about 1.45 mm to read registers drawn at bank 0's height and leaves about zero slack after the 5.24 ns access.
      - The 3:1 select, read registers and ``pred_gen`` sit level with channel 1, so the worst path is about 1.1 mm. The budget is derived from Liberty figures in :doc:`specification`. Earlier bank clocks are the reserve.
-     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst), and by 0.039 ns after the clock tree with the banks clocked 0.25-0.28 ns early (runs/r04_clock_tree.rst). After routing, sign-off's extraction of run R06 has 33 of the 128 read registers missing by up to 0.43 ns (runs/r06_first_full_run.rst). In run R10, with a clock buffer for each bank pair, the paths from the banks' outputs miss by at most 0.14 ns, but 12 read registers miss by up to 0.90 ns on the path from the registered pair select through its fanout buffers, so the budget does not hold on the routed wires yet (runs/r09_channel_buffers.rst).
+     - Placed timing at the slow corner with scan, OCV and uncertainty lists all 384 bank-to-read-register paths. All meet, the worst by 0.138 ns with ideal clocks (runs/r02_first_placement.rst), and by 0.039 ns after the clock tree with the banks clocked 0.25-0.28 ns early (runs/r04_clock_tree.rst). After routing, sign-off's extraction of run R06 has 33 of the 128 read registers missing by up to 0.43 ns (runs/r06_first_full_run.rst). In run R10, with a clock buffer for each bank pair, the paths from the banks' outputs miss by at most 0.14 ns, but 12 read registers miss by up to 0.90 ns on the path from the registered pair select through its fanout buffers, so the budget did not hold on the routed wires then (runs/r09_channel_buffers.rst). In run R13, with a select register for each pair and the channel selects packed under their pins, sign-off has one read register missing by 0.006 ns (runs/r13_closure.rst).
    * - DR-5
      - Serious
      - A context's macroblock is B of one pair and its successor A of the next. One context word held the corner and block 15's mode, written after cycle 254, while the successor needs it in cycle 256.
@@ -74,7 +74,7 @@ that covers the fault and its state in this repository.
      - Minor
      - With the divider outside the block, ``axi_clk`` would shift at 12.5 MHz while the constraints say 25 MHz.
      - The integration notes require the chip to bypass its divider in test mode.
-     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns and passes on the placed database and on the routed databases of runs R06, R08 and R10.
+     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns and passes on the placed database and on the routed databases of runs R06, R08, R10, R12 and R13.
 
 Second review
 -------------

@@ -210,3 +210,33 @@ run used, and the flow's commit where it matters.
      - 0
      - 827,424
      - r12_closure.rst
+   * - T6 (trial)
+     - working tree after bb7b1d1, R12's floorplan
+     - detailed routing; stopped for T6b
+     - -0.174 on global routes
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - r13_closure.rst
+   * - T6b (trial)
+     - working tree at c047a37, T6's placement
+     - finishing
+     - -0.006 extracted
+     - 
+     - -0.016
+     - 0
+     - not run
+     - 
+     - r13_closure.rst
+   * - R13 clean checkout
+     - c047a37
+     - GDS, whole sign-off, own checks
+     - -0.006
+     - -0.006
+     - -0.016
+     - 0
+     - 0
+     - 828,778
+     - r13_closure.rst

@@ -9,53 +9,54 @@ neighbors are ready in time. The block is closed as one flat hardened macro,
 `zunyite_imd`, in IHP SG13G2 at 133 MHz, with nine SRAM macros on the SRAM
 release that withdraws the 512x64 macro.
 
-![Routed layout of run R12 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
+![Routed layout of run R13 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
 
-**Status: not signed off.** Run R12 is `make signoff` from a clean checkout
-of bbeed22, in one go: every stage to GDS, the hand-off views, the whole
-sign-off and the project's own checks. It ended SIGNOFF FAIL with 25 checks
-passed: slack and clocks failed on misses that the pending list of R10 did not
-name, and electrical read OPEN. With those misses written into
-`signoff/pending`, a rerun of the three checks on the same layout reads
-OPEN for all three. Scan shift and the four-state run pass. The routed floorplan
-check failed on three read registers that repair had upsized a site past the
-read box. The check now allows one row there, and on R12's database it passes.
+**Status: not signed off.** Release 1.0 is the routed block of run R13,
+`make signoff RECORD=--record` from a clean checkout of c047a37 in one go:
+every stage to GDS, the hand-off views, the whole sign-off and the project's
+own checks. It ended SIGNOFF FAIL with 25 checks passed. Three misses of a few
+picoseconds remain, each in `signoff/pending` with its R13 figure:
 
-R12 follows the reading of R10's reports (`runs/r12_closure.rst`). Each bank
-pair has its own select register and each cost lane its own lambda register,
-the flow times with the Liberty views that sign-off reads and estimates wires
-with figures fitted to R10's extraction, repairs once more on the global
-routes, and dissolves its placement fences after global routing so that
-antenna diodes and ECO buffers sit beside their gates. The core is fixed at
-the frozen outline. Sign-off measures setup at -0.262 ns at 14 endpoints
-(R10: -0.898 ns at 35), the SRAM input slew misses of R10 are gone, and hold
-misses by 2 ps at two endpoints behind one scan input. Every miss is listed
-with its figure in `signoff/pending` and below.
+- setup -0.006 ns at one read register (`bank_rd_q[8]`, from bank 3),
+- hold -0.016 ns at the slow corner at two SRAM write-data pins (`A_DIN[32]` of banks 0 and 1),
+- 303.2 fF on one repair buffer's output (limit 300).
+
+Clock slew and port skew, which failed in R12, pass. The clocks check failed
+in R13 only because the pending list still named them. With the list updated,
+a rerun of slack, clocks and electrical on R13's layout reads OPEN, PASS and
+OPEN (`runs/excerpts/r13_signoff.txt`). Scan shift (eight chains) and the
+four-state run pass. The routed floorplan check fails on one read register
+that legalization left two rows below the read box. The run record
+`runs/r13_closure.rst` gives the causes and the trials.
 
 ## Targets and results
 
+All figures are from R13's sign-off unless the row says otherwise. Timing is
+at the slow corner with 5% OCV and 250 ps of uncertainty.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, 250 ps uncertainty | -0.262 ns WNS, -1.95 ns TNS, 14 of 10,516 endpoints: read registers behind banks 4 and 5, lane 4 cost registers | R12, sign-off |
-| Hold | met at fast, 50 ps uncertainty | -0.002 ns at 2 endpoints behind `scan_in[1]` at fast, met elsewhere | R12, sign-off |
-| Clock tree | sign-off's clock slew and port skew limits | 419 ps slew at typical on three pins (limit 150), one port register 0.696 ns after the mean (limit 0.5) | R12, sign-off |
-| `axi_clk` | 15 ns, synchronous to `clk` | met | R12, sign-off |
-| Scan shift mode | 25 MHz | setup met, hold as above | R12, sign-off |
-| West pixel stream | input 3.0 ns, ready output 3.0 ns | +2.782 ns input, +2.586 ns ready | R12, sign-off |
-| East coefficient stream | output 3.0 ns | +2.847 ns | R12, sign-off |
-| East reconstructed-pixel stream | output 3.8 ns | +2.024 ns | R12, sign-off |
-| AXI4-Lite | input and output 7.5 ns | +1.049 ns input, +6.128 ns output | R12, sign-off |
-| Slew, capacitance, fanout | the Liberty limits | 301.5 fF on one read register output (limit 300), slew and fanout met | R12, sign-off |
-| Static IR drop | 2.5% per rail | 0.10% on VDD (1.24 mV) and 0.05% on VSS at 21.1 mW of workload power | R12, sign-off |
-| DRC and LVS | clean | clean (DRC 3 of 3, LVS 13 of 13 items), SRAMs as the kit's black boxes | R12, sign-off |
-| Throughput | 192 cycles per macroblock with five lanes | 192 | sign-off bench, `+test=workload` |
-| Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | sign-off bench and gatesim |
-| Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | sign-off bench and gatesim |
-| Size | about 32,000 instances planned | 47,351 cells after synthesis (five lanes) | R12 synthesis |
-| Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | core 2,464.32 x 1,232.28 um, 52.8% routed | R12, `make check-routed` |
-| Coverage | 90% lines and branches | 100% and 100% | R12, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R12, sign-off mutants |
-| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,860 flops | R12, `tests/run_scan_shift.sh` |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C | -0.006 ns at 1 of 10,516 endpoints, a read register behind bank 3 | R13, sign-off |
+| Hold | met at every corner, 50 ps uncertainty | -0.016 ns at 2 SRAM write-data pins at slow, +0.006 ns at typical and fast | R13, sign-off |
+| Clock tree | clock slew 150 ps at typical, port registers within 0.5 ns of the mean | 120 ps, 0.471 ns | R13, sign-off |
+| `axi_clk` | 15 ns, synchronous to `clk` | met | R13, sign-off |
+| Scan shift mode | 25 MHz | setup met, hold as above | R13, sign-off |
+| West pixel stream | input 3.0 ns, ready output 3.0 ns | +2.627 ns input, +2.875 ns ready | R13, sign-off |
+| East coefficient stream | output 3.0 ns | +2.838 ns | R13, sign-off |
+| East reconstructed-pixel stream | output 3.8 ns | +1.997 ns | R13, sign-off |
+| AXI4-Lite | input and output 7.5 ns | +0.892 ns input, +6.101 ns output | R13, sign-off |
+| Slew, capacitance, fanout | the Liberty limits | 303.2 fF on one repair buffer (limit 300), slew and fanout met | R13, sign-off |
+| Static IR drop | 2.5% per rail | 0.081% on VDD (0.97 mV) and 0.057% on VSS at 21.2 mW of workload power | R13, sign-off |
+| DRC and LVS | clean | clean (DRC 3 of 3, LVS 13 of 13 items), SRAMs as the kit's black boxes | R13, sign-off |
+| Antenna | no net over the ratio | met | R13, sign-off |
+| Throughput | 192 cycles per macroblock with five lanes | 192 | R13, sign-off bench, `+test=workload` |
+| Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | R13, sign-off bench and gatesim |
+| Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | R13, sign-off bench and gatesim |
+| Size | about 32,000 instances planned | 47,351 cells after synthesis, 44,914 without buffers and ties | R13, synthesis and sign-off |
+| Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | die 3,121,311 um2, core 2,464.32 x 1,232.28 um, 52.9% routed | R13, sign-off and `make check-routed` |
+| Coverage | 90% lines and branches | 100% and 100% | R13, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R13, sign-off mutants |
+| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,860 flops | R13, `tests/run_scan_shift.sh` |
 
 SRAM timing comes from the kit's slow, typical and fast Liberty views of the
 macros. Standard cells are timed with the Liberty views that sign-off reads.
@@ -103,12 +104,27 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 
 ## Open items
 
-The figures below are from R12.
+The figures below are from R13.
 
-- Setup misses by 0.262 ns at 14 endpoints. Ten are read registers behind banks 4 and 5, whose channel 2 outputs run about 0.95 mm to the read box. Placement and the clock tree estimated these paths at -0.06 ns, the global routes at -0.35 ns, and the ECO resized cells on them but added no buffers. The other four are lane 4 cost registers, whose gated lane clock reaches the launching and capturing registers 0.4 ns apart.
-- Clock slew reaches 419 ps at typical (limit 150) on the three pair select registers. They sit in their channels, and the tree builder hung two of them on one net of its upper tree that runs across the bank column. A clock buffer for each select register in its channel, as the bank pairs have, is the next step.
-- The first register of scan chain 1 (`u_ingest.buffer_data_q[14]`, behind `scan_in[1]`) is clocked 0.696 ns after the mean (limit 0.5), and its hold from `scan_in[1]` misses by 2 ps at fast.
-- One read register output drives 301.5 fF (limit 300).
-- The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.10% against 2.5%.
-- The routed floorplan check of R12 ran with the check of bbeed22, which counted three read registers that repair had upsized a site past the read box edge. The check now allows one row, and its rerun on R12's database is given in the run record.
+- Setup misses by 0.006 ns at `u_nbr_store.bank_rd_q[8]`, from bank 3. The flow's own extraction after the ECO read the same figure.
+- Hold misses by 0.016 ns at the slow corner at `A_DIN[32]` of banks 0 and 1, from `u_nbr_store.bank_din_q[32]`. The ECO's hold buffers and reroutes were timed on wire-load estimates until the final extraction.
+- One repair buffer (`fanout26690`) drives 303.2 fF (limit 300).
+- The routed floorplan check fails: `u_nbr_store.bank_rd_q[50]` sits two rows below the read box, one row past what the check allows. Legalization after the fences are dissolved moved it.
+- The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.081% against 2.5%.
 
+## Release
+
+Release 1.0 is tagged `v1.0`. Its flow, RTL and constraints are those of
+c047a37, the commit that R13 checked out, and the later commits up to the tag
+add only documents and run records. A clean checkout of the tag and
+`make signoff` give R13's figures, since every stage repeated its figures
+exactly between trial T6b and R13. The release is not signed off (see Status).
+
+| Result | Run |
+|---|---|
+| The flow stops when a view or netlist names the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist: the release step leaves its views out, and synthesis, `make views` and `tests/test_withdrawn_macro.sh` check for it, the test on a bad input that names it | R13 (`make signoff`), and `tests/test_withdrawn_macro.sh` run in R13's checkout (PASS) |
+| Simulation of the synthesized and the final netlists gives the RTL's pair latency (526 cycles) and reconstruction loop (18 cycles) | R13, sign-off gatesim |
+
+The hand-off views, the pin and macro tables and the bank map are described
+in the integration notes. `make views` builds the views and
+`make handoff-tables` the tables, which were last written from R13.
