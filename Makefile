@@ -36,7 +36,7 @@ define openroad_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all release synth floorplan place cts route eco finish views handoff-tables flow-ci check-floorplan check-routed test flow-tests \
+.PHONY: all release synth floorplan place cts route eco eco2 finish views handoff-tables flow-ci check-floorplan check-routed test flow-tests \
     model-check function-check early-check fourstate scan-shift picture signoff clean FORCE
 all: finish
 
@@ -46,7 +46,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco2.odb
 finish: $(BUILD)/final.odb
 
 # CI: through placement, then hold the result to the floorplan and scan targets
@@ -71,7 +71,9 @@ cts_inputs := $(BUILD)/place.odb flow/stages/cts.tcl flow/zunyite_imd/clock.tcl 
 route_inputs := $(BUILD)/cts.odb flow/stages/route.tcl $(route_settings) $(LIBRARY) $(FUNC_SDC) $(SCAN_SDC)
 eco_inputs := $(BUILD)/route.odb flow/stages/eco.tcl flow/zunyite_imd/eco.tcl $(eco_settings) $(LIBRARY) \
     $(FUNC_SDC) $(SCAN_SDC)
-finish_inputs := $(BUILD)/eco.odb flow/stages/finish.tcl flow/stages/gds.py $(finish_settings) $(LIBRARY) \
+eco2_inputs := $(BUILD)/eco.odb flow/stages/eco2.tcl flow/stages/eco.tcl flow/zunyite_imd/eco.tcl $(eco_settings) $(LIBRARY) \
+    $(FUNC_SDC) $(SCAN_SDC)
+finish_inputs := $(BUILD)/eco2.odb flow/stages/finish.tcl flow/stages/gds.py $(finish_settings) $(LIBRARY) \
     $(FUNC_SDC) $(SCAN_SDC) $(SHIFT_SDC)
 
 $(HASH)/%.sha: FORCE
@@ -107,8 +109,11 @@ $(BUILD)/route.odb: $(HASH)/route.sha
 $(BUILD)/eco.odb: $(HASH)/eco.sha
 	$(call openroad_stage,eco,$(BUILD)/route.odb,$@)
 
+$(BUILD)/eco2.odb: $(HASH)/eco2.sha
+	$(call openroad_stage,eco2,$(BUILD)/eco.odb,$@)
+
 $(BUILD)/final.odb: $(HASH)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/eco.odb,$@)
+	$(call openroad_stage,finish,$(BUILD)/eco2.odb,$@)
 
 # Each stage's hash covers the previous stage's result, so build that first
 $(HASH)/synth.sha: $(KIT)/MANIFEST
@@ -117,7 +122,8 @@ $(HASH)/place.sha: $(BUILD)/floorplan.odb
 $(HASH)/cts.sha: $(BUILD)/place.odb
 $(HASH)/route.sha: $(BUILD)/cts.odb
 $(HASH)/eco.sha: $(BUILD)/route.odb
-$(HASH)/finish.sha: $(BUILD)/eco.odb
+$(HASH)/eco2.sha: $(BUILD)/eco.odb
+$(HASH)/finish.sha: $(BUILD)/eco2.odb
 
 # Hand-off views: a timing model for each corner, each in its own session, and the parasitics
 VIEWS := $(BUILD)/views

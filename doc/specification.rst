@@ -815,6 +815,11 @@ each group of 16 selects, placed above the group. In R10 one register drove
 all three channels through a chain of sg13g2_buf_1 that repair had sized on
 estimated wires, which took 4.7 ns.
 
+The read box's cells stay where they are packed. Once its fence is dissolved
+after global routing, they are locked while repair's cells are legalized and
+while antenna diodes are placed, except cells that repair resized. In R13 the
+diode placement moved one read register two rows below the box.
+
 The buffers that timing-driven placement put on the read cone are removed
 before the selects are packed into the channels. Each select cell is packed at
 the mean x of its drivers, and a cell behind such a buffer had no packed
@@ -849,5 +854,14 @@ with 0.02 ns, sign-off read hold 21 ps worse than the flow behind
 ``scan_in[1]``. It then repairs slew and capacitance once more after the hold
 buffers are in, since one read register's output ended the stage at 301.5 fF
 in R12 (limit 300 fF).
+
+The ECO runs in two rounds. Each round repairs on the extracted wires, routes
+the changed nets and extracts the block again for the next. The buffers, hold
+buffers and reroutes of one round are timed on wire-load estimates until that
+extraction, and in R13 the single round left setup at -0.006 ns, hold at
+-0.016 ns and one net at 303.2 fF. Trial T7 ran the second round on the ECO
+database of trial T6b, whose figures matched R13's at every stage. It added
+three buffers and six hold buffers and swapped one cell's pins, and sign-off
+read setup, hold and capacitance clean.
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.

@@ -195,3 +195,45 @@ Not done, and why
   repair is the next step for the floorplan check.
 * The global routes underestimated one quantizer path by 0.18 ns, which the
   routing stage's margin of 0.05 ns did not cover.
+
+After R13
+---------
+
+Trial T7 took the ECO database of trial T6b, whose figures matched R13's at
+every stage, and ran a second ECO round on its extraction (``flow/stages/eco2.tcl``).
+The round found one setup endpoint at -0.006 ns, seven hold endpoints at
+-0.016 ns and ten nets near the capacitance limit. It swapped one cell's pins,
+added six hold buffers and three buffers, and rerouted the nine cells' nets in
+1,824 s. The flow's own extraction then read setup +0.021 ns and hold
++0.040 ns.
+
+The whole sign-off of T7's layout (its hand-off views written first, with an
+empty pending list) passed 28 checks: slack (setup +0.021 ns, hold
++0.040 ns), clocks, electrical, DRC, LVS, antenna, IR drop and the rest. It
+failed one, record, because the trial's copy still held R12's recorded figures
+and its setup slack differs from R12's -0.262 ns by more than 0.15 ns. Against
+R13's recorded -0.006 ns the difference is 0.026 ns, but record was not rerun
+against R13's figures. T7's routed floorplan check was not run, and its read
+box holds the same read register two rows below the box as R13's::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  lvs          13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 2781 s
+   FAIL  record       17 of 18 items passed
+         fail setup_slack_ns: 0.020666, recorded as -0.26232 (within 0.15)
+   SIGNOFF FAIL zunyite_imd (not signed off): 28 passed; failed: record
+
+Trial T8 ran the routing stage from T6b's tree up to the antenna repair
+before detailed routing, with the read box's cells held in place while repair's
+cells were legalized. ``u_nbr_store.bank_rd_q[50]`` still ended at y = 480.06
+um. With the cells held during the antenna repair too, no read box cell left
+the box, and slack on the global routes stayed at -0.050 ns. The diode
+placement had moved it. The flow now holds the read box's cells, except those
+that repair resized, through both legalizations and every antenna repair
+after the fences are dissolved. The detailed routing and ECO that follow were
+not run with this change.
+
+Neither trial is a clean run, and the second ECO round and the held read box
+are not yet in a run of ``make signoff`` from a clean checkout.

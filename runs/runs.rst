@@ -240,3 +240,23 @@ run used, and the flow's commit where it matters.
      - 0
      - 828,778
      - r13_closure.rst
+   * - T7 (trial)
+     - working tree after 75dd5e3, T6b's ECO database
+     - second ECO round, whole sign-off
+     - +0.021 extracted
+     - 
+     - +0.040
+     - 0
+     - 0
+     - 
+     - r13_closure.rst
+   * - T8 (trial)
+     - working tree after 75dd5e3, T6b's tree
+     - antenna repair before detailed routing
+     - -0.050 on global routes
+     - 
+     - -0.268
+     - 
+     - not run
+     - 
+     - r13_closure.rst

@@ -234,3 +234,30 @@ proc dissolve_fences {} {
     foreach region [$block getRegions] { odb::dbRegion_destroy $region }
     puts "placement: $count fences dissolved"
 }
+
+# The read box's cells and their masters
+proc read_masters {} {
+    set masters [dict create]
+    foreach inst [dict get [neighbor_read_cone] reads] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+# Hold the read box's cells in place, except those that repair resized
+# The fences are gone once global routing is done, and the legalization around repair's buffers
+# and antenna diodes pushed a read register from the box's bottom row two rows down in R13.
+proc hold_reads {masters} {
+    set block [ord::get_db_block]
+    set held {}
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    puts "placement: [llength $held] of [dict size $masters] read box cells held"
+    return $held
+}
+
+proc release_reads {held} {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}

@@ -11,7 +11,9 @@ proc route_with_antenna_repair {drc_report antenna_report} {
         puts "routing: $violations nets over the antenna ratio, adding diodes"
         remove_fillers
         unset_dont_use $antenna_diode
+        set held [hold_reads [read_masters]]
         repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+        release_reads $held
         set_dont_use $antenna_diode
         filler_placement $fill_cells
         global_connect

@@ -14,3 +14,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source flow/zunyite_imd/eco.tcl
 
 write_db $::env(STAGE_OUTPUT)
+
+# Extract the repaired block for the next round only after the database is written, since
+# extraction drops the router's patches
+extract_wires
+write_corner_spefs $build_dir/$eco_output

@@ -24,6 +24,7 @@ foreach {layer adjustment} $layer_adjustment {
 # passes are capped because every antenna repair round reroutes with them.
 global_route -congestion_report_file $report_dir/congestion.rpt -allow_congestion -congestion_iterations $congestion_iterations -verbose
 dissolve_fences
+set read_masters [read_masters]
 
 # Repair slew, capacitance and setup on the global routes, and route the changed nets again
 # Placement estimates miss the detours that the routes take through the bank channels.
@@ -31,18 +32,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
+set held [hold_reads $read_masters]
 detailed_placement -max_displacement $max_displacement
+release_reads $held
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_repair_passes
 global_route -start_incremental
+set held [hold_reads $read_masters]
 detailed_placement -max_displacement $max_displacement
+release_reads $held
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 unset_dont_use $antenna_diode
+set held [hold_reads $read_masters]
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 30 -allow_congestion
+release_reads $held
 check_placement -verbose
 
 # Fill the rows without decap cells before routing, so that the router sees the fill

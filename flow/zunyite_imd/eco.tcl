@@ -2,10 +2,14 @@
 
 set block [ord::get_db_block]
 
-# Time the wires as extracted after routing
+# Time the wires as extracted after routing, or after the first round
 # Extraction here would drop the router's patches from the database that this stage writes.
-read_corner_spefs $build_dir/route
-puts "eco: before repair"
+if {![info exists eco_input]} {
+    set eco_input route
+    set eco_output eco
+}
+read_corner_spefs $build_dir/$eco_input
+puts "eco: before repair, wires of $eco_input"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -29,6 +29,19 @@ four-state run pass. The routed floorplan check fails on one read register
 that legalization left two rows below the read box. The run record
 `runs/r13_closure.rst` gives the causes and the trials.
 
+### Since release 1.0
+
+The flow after release 1.0 runs a second ECO round on the repaired block's
+extraction (`make eco` builds both rounds) and holds the read box's cells in
+place through the routing stage's legalization and every antenna repair.
+Neither change has been in a clean `make signoff` yet. In trial T7 the second
+round ran on a routed database whose figures matched R13's at every stage,
+and sign-off passed 28 checks on its layout, slack, clocks and electrical
+among them (setup +0.021 ns, hold +0.040 ns). Its one failed check, record,
+compared with R12's recorded figures, which the trial's copy still held.
+Trial T8 showed the held read box on the routing stage up to its first
+antenna repair. Both trials are in `runs/r13_closure.rst`.
+
 ## Targets and results
 
 All figures are from R13's sign-off unless the row says otherwise. Timing is
@@ -89,7 +102,7 @@ verdict of SIGNOFF PASS counts as signed off.
 make test        # what CI runs: model, sign-off function checks, flow through placement, early sign-off, four-state run
 make place       # synthesis, floorplan, power grid, scan chains, placement
 make route       # clock trees, global and detailed routing
-make eco         # timing ECO on the routed database
+make eco         # timing ECO on the routed database, two rounds
 make finish      # checks, netlist, DEF, LEF, SPEF and GDS
 make views       # hand-off views, one timing model per corner
 make signoff     # every stage, the views, the whole sign-off and the project's own checks
