@@ -862,6 +862,20 @@ extraction, and in R13 the single round left setup at -0.006 ns, hold at
 -0.016 ns and one net at 303.2 fF. Trial T7 ran the second round on the ECO
 database of trial T6b, whose figures matched R13's at every stage. It added
 three buffers and six hold buffers and swapped one cell's pins, and sign-off
-read setup, hold and capacitance clean.
+read setup, hold and capacitance clean. R14 was the first clean run with both
+rounds: hold and capacitance passed, and setup missed by 0.032 ns at one
+endpoint (runs/r14_closure.rst).
+
+In each round the nets that repair changes are estimated from their
+placement, while the untouched nets keep their extracted values. Without that,
+the changed nets were timed on wire-load models: in R14 the second round read
++0.026 ns and the extraction after it -0.032 ns.
+
+Repair cannot rebuffer on extracted wires, so a cell that has no larger size
+keeps its long wire. After setup repair, every driver on a path that still
+misses the ECO's setup margin (0.02 ns) with more than 1.0 ns of slew at the
+slow corner gets an sg13g2_buf_4 beside it. In R14 a sg13g2_nand4_1, the
+kit's only NAND4, drove 296 um of wire for 1.41 ns on the one failing path,
+where every other stage had less than 0.36 ns of slew.
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.

@@ -260,3 +260,23 @@ run used, and the flow's commit where it matters.
      - not run
      - 
      - r13_closure.rst
+   * - R14 clean checkout
+     - 03fcd81
+     - GDS, whole sign-off, own checks
+     - -0.032
+     - -0.032
+     - +0.033
+     - 0
+     - 0
+     - 828,947
+     - r14_closure.rst
+   * - T9b (trial)
+     - working tree after 03fcd81, R14's first ECO round
+     - second ECO round
+     - +0.035 extracted
+     - 
+     - +0.033
+     - 
+     - not run
+     - 
+     - r14_closure.rst

@@ -9,6 +9,13 @@ if {![info exists eco_input]} {
     set eco_output eco
 }
 read_corner_spefs $build_dir/$eco_input
+
+# Estimate the nets that repair changes from their placement, and keep the extracted values of the
+# rest. Without a source the changed nets were timed on wire-load models (EST-0027): in R14 the
+# second round read +0.026 ns after its pin swaps and the extraction after it -0.032 ns. A buffer
+# inserted on the worst path made it read -0.154 ns instead of -0.079 ns, its driver still loaded
+# by the old extracted wire; with placement as the source the endpoint read +0.495 ns.
+est::set_parasitics_src placement
 puts "eco: before repair, wires of $eco_input"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -25,6 +32,46 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
+
+# Buffer the weak drivers that repair leaves on missing paths
+# Repair cannot rebuffer on extracted wires (RSZ-0075), so a cell that has no larger size keeps a
+# long wire. In R14 the kit's only NAND4, a sg13g2_nand4_1, drove 296 um to its load (91 fF,
+# 1.65 ns of slew, 1.41 ns of delay) on the worst path to residual[98], and neither round could
+# mend it; every other stage of that path had less than 0.36 ns of slew. A buffer placed beside
+# such a driver takes the wire.
+proc buffer_weak_drivers {prefix margin max_slew buffer_cell} {
+    set found {}
+    set nets [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew <= $max_slew} continue
+            dict set nets [$net getName] 1
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            lappend found [list [get_full_name $pin] [[$inst getMaster] getName] $slew \
+                               [get_nets -of_objects $pin] [micron $x] [micron $y]]
+        }
+    }
+    # Names are given, since insert_buffer crashed making its own on this database
+    set index 0
+    foreach item $found {
+        lassign $item pin master slew net x y
+        insert_buffer -buffer_cell $buffer_cell -net $net -location [list $x $y] \
+            -buffer_name ${prefix}_weak_$index -net_name ${prefix}_weak_net_$index
+        incr index
+        puts "eco: $pin ($master) drove [format %.3f $slew] ns of slew, buffered beside it"
+    }
+    puts "eco: [llength $found] weak drivers buffered"
+}
+buffer_weak_drivers $eco_output $eco_setup_margin $eco_weak_slew $eco_weak_buffer
+report_worst_slack -max -digits 3
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
 # Repair the capacitance and slew that the hold buffers' new wires add

@@ -142,6 +142,9 @@ set eco_setup_margin 0.02
 # against +0.019 ns), so hold is repaired with twice the old margin.
 set eco_hold_margin 0.04
 set eco_slew_margin 20
+# A driver on a missing path with more slew than this at slow gets a buffer beside it (see the ECO)
+set eco_weak_slew 1.0
+set eco_weak_buffer sg13g2_buf_4
 set eco_cap_margin 20
 
 # Finishing

@@ -9,67 +9,64 @@ neighbors are ready in time. The block is closed as one flat hardened macro,
 `zunyite_imd`, in IHP SG13G2 at 133 MHz, with nine SRAM macros on the SRAM
 release that withdraws the 512x64 macro.
 
-![Routed layout of run R13 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
+![Routed layout of run R14 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
 
-**Status: not signed off.** Release 1.0 is the routed block of run R13,
-`make signoff RECORD=--record` from a clean checkout of c047a37 in one go:
+**Status: not signed off.** The latest clean run is R14,
+`make signoff RECORD=--record` from a clean checkout of 03fcd81 in one go:
 every stage to GDS, the hand-off views, the whole sign-off and the project's
-own checks. It ended SIGNOFF FAIL with 25 checks passed. Three misses of a few
-picoseconds remain, each in `signoff/pending` with its R13 figure:
+own checks. It ended SIGNOFF FAIL with 26 checks passed. One miss remains, in
+`signoff/pending` with its R14 figure:
 
-- setup -0.006 ns at one read register (`bank_rd_q[8]`, from bank 3),
-- hold -0.016 ns at the slow corner at two SRAM write-data pins (`A_DIN[32]` of banks 0 and 1),
-- 303.2 fF on one repair buffer's output (limit 300).
+- setup -0.032 ns at one endpoint, `u_fwd_quant.residual[98]`, behind a
+  sg13g2_nand4_1 that drives 296 um of wire.
 
-Clock slew and port skew, which failed in R12, pass. The clocks check failed
-in R13 only because the pending list still named them. With the list updated,
-a rerun of slack, clocks and electrical on R13's layout reads OPEN, PASS and
-OPEN (`runs/excerpts/r13_signoff.txt`). Scan shift (eight chains) and the
-four-state run pass. The routed floorplan check fails on one read register
-that legalization left two rows below the read box. The run record
-`runs/r13_closure.rst` gives the causes and the trials.
+Hold (+0.033 ns) and capacitance (294 fF against 300) pass in R14, and the
+electrical and slack checks failed besides the setup miss only because the
+pending list still named them; their rows are gone. Scan shift (eight chains),
+the four-state run and the routed floorplan check pass on R14's layout. The
+run record `runs/r14_closure.rst` gives the cause and the trials.
 
-### Since release 1.0
+Release 1.0 (tag `v1.0`) is the routed block of the earlier run R13, which
+missed setup by 0.006 ns, hold by 0.016 ns and capacitance by 3.2 fF
+(`runs/r13_closure.rst`).
 
-The flow after release 1.0 runs a second ECO round on the repaired block's
-extraction (`make eco` builds both rounds) and holds the read box's cells in
-place through the routing stage's legalization and every antenna repair.
-Neither change has been in a clean `make signoff` yet. In trial T7 the second
-round ran on a routed database whose figures matched R13's at every stage,
-and sign-off passed 28 checks on its layout, slack, clocks and electrical
-among them (setup +0.021 ns, hold +0.040 ns). Its one failed check, record,
-compared with R12's recorded figures, which the trial's copy still held.
-Trial T8 showed the held read box on the routing stage up to its first
-antenna repair. Both trials are in `runs/r13_closure.rst`.
+### Since R14
+
+The ECO now times the nets that it changes on placement estimates instead of
+wire-load models, and gives a buffer to each driver that still leaves a path
+short with more than 1.0 ns of slew. No clean `make signoff` has this change
+yet. Trial T9 ran both ECO rounds with it on R14's routed database, and T9b
+its second round on R14's first-round database; both are in
+`runs/r14_closure.rst`.
 
 ## Targets and results
 
-All figures are from R13's sign-off unless the row says otherwise. Timing is
+All figures are from R14's sign-off unless the row says otherwise; the port rows are from R13, whose port figures were read and R14's were not. Timing is
 at the slow corner with 5% OCV and 250 ps of uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C | -0.006 ns at 1 of 10,516 endpoints, a read register behind bank 3 | R13, sign-off |
-| Hold | met at every corner, 50 ps uncertainty | -0.016 ns at 2 SRAM write-data pins at slow, +0.006 ns at typical and fast | R13, sign-off |
-| Clock tree | clock slew 150 ps at typical, port registers within 0.5 ns of the mean | 120 ps, 0.471 ns | R13, sign-off |
-| `axi_clk` | 15 ns, synchronous to `clk` | met | R13, sign-off |
-| Scan shift mode | 25 MHz | setup met, hold as above | R13, sign-off |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C | -0.032 ns at 1 of 10,516 endpoints, `u_fwd_quant.residual[98]` | R14, sign-off |
+| Hold | met at every corner, 50 ps uncertainty | +0.107 ns at slow, +0.069 ns at typical, +0.033 ns at fast | R14, sign-off |
+| Clock tree | clock slew 150 ps at typical, port registers within 0.5 ns of the mean | 119.5 ps, 0.457 ns | R14, sign-off |
+| `axi_clk` | 15 ns, synchronous to `clk` | met | R14, sign-off |
+| Scan shift mode | 25 MHz | setup and hold met | R14, sign-off |
 | West pixel stream | input 3.0 ns, ready output 3.0 ns | +2.627 ns input, +2.875 ns ready | R13, sign-off |
 | East coefficient stream | output 3.0 ns | +2.838 ns | R13, sign-off |
 | East reconstructed-pixel stream | output 3.8 ns | +1.997 ns | R13, sign-off |
 | AXI4-Lite | input and output 7.5 ns | +0.892 ns input, +6.101 ns output | R13, sign-off |
-| Slew, capacitance, fanout | the Liberty limits | 303.2 fF on one repair buffer (limit 300), slew and fanout met | R13, sign-off |
-| Static IR drop | 2.5% per rail | 0.081% on VDD (0.97 mV) and 0.057% on VSS at 21.2 mW of workload power | R13, sign-off |
-| DRC and LVS | clean | clean (DRC 3 of 3, LVS 13 of 13 items), SRAMs as the kit's black boxes | R13, sign-off |
-| Antenna | no net over the ratio | met | R13, sign-off |
-| Throughput | 192 cycles per macroblock with five lanes | 192 | R13, sign-off bench, `+test=workload` |
-| Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | R13, sign-off bench and gatesim |
-| Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | R13, sign-off bench and gatesim |
-| Size | about 32,000 instances planned | 47,351 cells after synthesis, 44,914 without buffers and ties | R13, synthesis and sign-off |
-| Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | die 3,121,311 um2, core 2,464.32 x 1,232.28 um, 52.9% routed | R13, sign-off and `make check-routed` |
-| Coverage | 90% lines and branches | 100% and 100% | R13, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R13, sign-off mutants |
-| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,860 flops | R13, `tests/run_scan_shift.sh` |
+| Slew, capacitance, fanout | the Liberty limits | met; worst 294 fF (limit 300) | R14, sign-off |
+| Static IR drop | 2.5% per rail | 0.083% on VDD (0.995 mV) and 0.057% on VSS at 21.2 mW of workload power | R14, sign-off |
+| DRC and LVS | clean | clean (DRC 3 of 3, LVS 13 of 13 items), SRAMs as the kit's black boxes | R14, sign-off |
+| Antenna | no net over the ratio | met | R14, sign-off |
+| Throughput | 192 cycles per macroblock with five lanes | 192 | R14, sign-off bench, `+test=workload` |
+| Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | R14, sign-off bench and gatesim |
+| Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | R14, sign-off bench and gatesim |
+| Size | about 32,000 instances planned | 47,351 cells after synthesis, 44,914 without buffers and ties | R14, synthesis and sign-off |
+| Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | die 3,121,311 um2, core 2,464.32 x 1,232.28 um, 52.9% routed | R14, sign-off and `make check-routed` |
+| Coverage | 90% lines and branches | 100% and 100% | R14, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R14, sign-off mutants |
+| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,860 flops | R14, `tests/run_scan_shift.sh` |
 
 SRAM timing comes from the kit's slow, typical and fast Liberty views of the
 macros. Standard cells are timed with the Liberty views that sign-off reads.
@@ -117,13 +114,11 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 
 ## Open items
 
-The figures below are from R13.
+The figures below are from R14.
 
-- Setup misses by 0.006 ns at `u_nbr_store.bank_rd_q[8]`, from bank 3. The flow's own extraction after the ECO read the same figure.
-- Hold misses by 0.016 ns at the slow corner at `A_DIN[32]` of banks 0 and 1, from `u_nbr_store.bank_din_q[32]`. The ECO's hold buffers and reroutes were timed on wire-load estimates until the final extraction.
-- One repair buffer (`fanout26690`) drives 303.2 fF (limit 300).
-- The routed floorplan check fails: `u_nbr_store.bank_rd_q[50]` sits two rows below the read box, one row past what the check allows. Legalization after the fences are dissolved moved it.
-- The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.081% against 2.5%.
+- Setup misses by 0.032 ns at `u_block_path.u_fwd_quant.residual[98]`, from `u_mode_sel.top_available`. On that path a sg13g2_nand4_1, the kit's only NAND4, drives 296 um of wire (91 fF, 1.41 ns), and the ECO could not rebuffer on extracted wires. The flow's change after R14 is in no clean run yet.
+- The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.083% against 2.5%.
+- The routing stage took 3,558 s in R14 against 2,744 s in R13; the cause was not analysed.
 
 ## Release
 
@@ -140,4 +135,4 @@ exactly between trial T6b and R13. The release is not signed off (see Status).
 
 The hand-off views, the pin and macro tables and the bank map are described
 in the integration notes. `make views` builds the views and
-`make handoff-tables` the tables, which were last written from R13.
+`make handoff-tables` the tables, which were last written from R14.
