@@ -876,6 +876,10 @@ keeps its long wire. After setup repair, every driver on a path that still
 misses the ECO's setup margin (0.02 ns) with more than 1.0 ns of slew at the
 slow corner gets an sg13g2_buf_4 beside it. In R14 a sg13g2_nand4_1, the
 kit's only NAND4, drove 296 um of wire for 1.41 ns on the one failing path,
-where every other stage had less than 0.36 ns of slew.
+where every other stage had less than 0.36 ns of slew. Trial T9 ran both
+rounds with these two changes on R14's routed database, and sign-off passed
+with setup +0.035 ns. Its hold came to +0.002 ns: a net that hold repair had
+tried a move on was timed on its placement estimate, 0.125 pF against
+0.086 pF extracted, so the repair's 0.04 ns margin did not hold there.
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.

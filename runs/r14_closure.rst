@@ -167,8 +167,39 @@ Both trials ran from copies of the working tree on R14's databases.
        ``make signoff RECORD=--record``
      - First round: no weak driver was left (its setup repair ended at
        +0.023 ns), and the extraction after it read -0.022 ns and -0.002 ns
-       (R14: -0.079 ns and -0.171 ns). Second round: no weak driver;
-       see below for the rest.
+       (R14: -0.079 ns and -0.171 ns). Second round: no weak driver, one
+       hold buffer; the flow's extraction after it read setup +0.035 ns and
+       hold +0.002 ns. Sign-off of its layout: SIGNOFF PASS, see below.
+
+T9's ``make signoff RECORD=--record`` (views, the whole sign-off and the own
+checks, 4,174 s) ran with an empty pending list and ended SIGNOFF PASS with 28
+checks passed (``runs/excerpts/t9_signoff.txt``): setup +0.035 ns at the same
+endpoint, ``residual[98]``, hold +0.002 ns at the fast corner (``A_DIN[46]``
+of the mode memory), capacitance worst 294 fF, clock slew 119.5 ps, port skew
+0.456 ns, IR drop 0.083%, DRC and LVS clean. The scan shift simulation (8
+chains), the four-state run and the routed floorplan check passed. Its
+recorded figures were not kept: ``runs/signoff.csv`` holds R14's.
 
 Since every stage up to routing repeated R13's figures in R14, T9's ECO rounds
-are what a clean run of the changed flow would do, but T9 is not a clean run.
+are what a clean run of the changed flow would do, but T9 is not a clean run:
+the block is signed off only when ``make signoff`` from a clean checkout
+passes.
+
+Hold in the second round
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In T9's second round, hold repair started at -0.002 ns on ``A_DIN[46]`` of
+the mode memory, from ``u_nbr_store.mode_din_q[6]``, and reported every
+endpoint at +0.040 ns or more after one hold buffer that went elsewhere. The
+path was left as it was, and the extraction after the round read +0.002 ns.
+Rerunning the round's repairs on T9's first-round database showed why: after
+hold repair the register's output net read 0.125 pF, estimated from its
+placement, against 0.086 pF extracted, so the repair counted 0.06 ns of delay
+that the routed wire does not have. No cell on that net had changed, so the
+likely reading, not checked in the tool's source, is that repair re-estimates
+each net that it tries a move on, even when the move is undone, and the
+estimate then replaces the extracted value. The routing source
+(``detailed_routing``) behaved the same. Before the change such nets would
+have fallen back to wire-load models, which underestimate the wire and so err
+the safe way for hold. This weakness stands: the hold margin of 0.04 ns does
+not cover it.

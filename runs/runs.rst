@@ -280,3 +280,13 @@ run used, and the flow's commit where it matters.
      - not run
      - 
      - r14_closure.rst
+   * - T9 (trial)
+     - working tree at 97fddab's flow, R14's routed database
+     - both ECO rounds, GDS, whole sign-off (PASS), own checks
+     - +0.035
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 829,264
+     - r14_closure.rst

@@ -35,9 +35,15 @@ missed setup by 0.006 ns, hold by 0.016 ns and capacitance by 3.2 fF
 The ECO now times the nets that it changes on placement estimates instead of
 wire-load models, and gives a buffer to each driver that still leaves a path
 short with more than 1.0 ns of slew. No clean `make signoff` has this change
-yet. Trial T9 ran both ECO rounds with it on R14's routed database, and T9b
-its second round on R14's first-round database; both are in
-`runs/r14_closure.rst`.
+yet. Trial T9 ran both ECO rounds with it on R14's routed database (whose
+stages up to routing repeated R13's figures) and then `make signoff`: SIGNOFF
+PASS with 28 checks passed, setup +0.035 ns, hold +0.002 ns, and the scan
+shift, four-state and routed floorplan checks passed
+(`runs/excerpts/t9_signoff.txt`). A trial is not a clean run, so the block is
+not signed off until `make signoff` from a clean checkout passes. The hold
+figure is thin: in T9 the ECO's hold repair counted placement estimates on a
+net whose routed wire is lighter, and left that path at +0.002 ns where it
+aimed for +0.040 ns (`runs/r14_closure.rst`).
 
 ## Targets and results
 
@@ -118,6 +124,7 @@ The figures below are from R14.
 
 - Setup misses by 0.032 ns at `u_block_path.u_fwd_quant.residual[98]`, from `u_mode_sel.top_available`. On that path a sg13g2_nand4_1, the kit's only NAND4, drives 296 um of wire (91 fF, 1.41 ns), and the ECO could not rebuffer on extracted wires. The flow's change after R14 is in no clean run yet.
 - The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.083% against 2.5%.
+- The ECO's hold repair counts placement estimates on nets that it tries moves on, where the routed wire can be lighter: in trial T9 it left one path at +0.002 ns against its 0.04 ns margin.
 - The routing stage took 3,558 s in R14 against 2,744 s in R13; the cause was not analysed.
 
 ## Release
