@@ -74,7 +74,7 @@ that covers the fault and its state in this repository.
      - Minor
      - With the divider outside the block, ``axi_clk`` would shift at 12.5 MHz while the constraints say 25 MHz.
      - The integration notes require the chip to bypass its divider in test mode.
-     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns and passes on the placed database and on the routed databases of runs R06, R08, R10, R12, R13 and R14.
+     - ``tests/run_scan_shift.sh`` shifts all eight chains with both clocks at 40 ns and passes on the placed database and on the routed databases of runs R06, R08, R10, R12, R13, R14 and R15.
 
 Second review
 -------------

@@ -14,7 +14,7 @@ The tables below list the block's pins by edge, as the abstract of the routed
 block has them. Bits of a bus are grouped where they are consecutive on one
 edge and one layer. Positions are pin centres in um from the block's
 lower-left corner, x along the north and south edges and y along the west and
-east edges. In R14 every signal pin is 0.30 um wide and reaches 1.00 um into
+east edges. In R15 every signal pin is 0.30 um wide and reaches 1.00 um into
 the block. The supply pins are described under Power.
 
 .. include:: generated/pins.rst
@@ -75,7 +75,7 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS``, and the abstract has both on
-TopMetal1. In R14 each pin is 49 straps of 2.20 um that run the full height
+TopMetal1. In R15 each pin is 49 straps of 2.20 um that run the full height
 of the block at a pitch of 50.4 um, plus a short shape where each strap meets
 the north and south edges. Each ``VSS`` strap lies 25.2 um west of a ``VDD``
 strap. The abstract obstructs Metal1 to TopMetal1 over the whole block.
@@ -83,7 +83,7 @@ TopMetal2 is free for the chip's grid, which joins the straps from above.
 
 The product allows a static IR drop of 2.5% per rail, and the drop of the
 chip's grid adds to the block's own. The block's figures below come from
-sign-off's static analysis of run R14, at 21.2 mW of workload power, with the
+sign-off's static analysis of run R15, at 21.2 mW of workload power, with the
 supplies fed at the block's TopMetal1 straps. Your grid may take the rest, up
 to the straps.
 
@@ -92,7 +92,7 @@ to the straps.
 
    * - Rail
      - Allowed in total
-     - Block, R14 sign-off
+     - Block, R15 sign-off
      - Left for the chip's grid
    * - ``VDD``
      - 2.5%
@@ -139,7 +139,7 @@ Hand-off views
 ``make views`` writes the hand-off views into ``build/zunyite_imd/views/``,
 and runs the flow through ``make finish`` first where a stage is out of date.
 ``make handoff-tables`` writes the pin and macro tables above from the routed
-block's ``final.def`` and abstract, without running any stage. ``RUN=R14``
+block's ``final.def`` and abstract, without running any stage. ``RUN=R15``
 names the run in the tables' titles.
 
 .. list-table::
@@ -175,3 +175,9 @@ withdrawn 512x64 macro is checked to be absent from the netlist, the LEF and
 the Liberty files as they are written. ``make handoff-tables`` stops unless
 the routed block holds nine SRAM macros and none of them is the withdrawn
 one.
+
+The GDS has filler cells in every row but no metal or active fill. Sign-off
+judges the kit's layer density rules only after fill, so they were not
+checked on the block (R15 and its release run print "density was not
+checked"): the chip's fill has to cover the block's area, and the chip's DRC
+judges density there.

@@ -880,6 +880,8 @@ where every other stage had less than 0.36 ns of slew. Trial T9 ran both
 rounds with these two changes on R14's routed database, and sign-off passed
 with setup +0.035 ns. Its hold came to +0.002 ns: a net that hold repair had
 tried a move on was timed on its placement estimate, 0.125 pF against
-0.086 pF extracted, so the repair's 0.04 ns margin did not hold there.
+0.086 pF extracted, so the repair's 0.04 ns margin did not hold there. R15, the first clean run
+with both changes, repeated T9's databases bit for bit and ended SIGNOFF PASS
+with the same figures (runs/r15_closure.rst).
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.

@@ -449,12 +449,12 @@ Netlists
 
 Sign-off's gate-level check runs all twelve bench runs on the synthesized and
 on the final netlist, from three random starts and from all ones. In runs R06,
-R08, R10, R12, R13 and R14 every run passed on both, so both fixed latencies (526
+R08, R10, R12, R13, R14 and R15 every run passed on both, so both fixed latencies (526
 and 18 cycles) and the throughput hold on the final netlist. R12 is the first
 with the per-pair select registers and the per-lane lambda registers. The
 four-state check was run on the RTL only. The scan shift simulation
 (``tests/run_scan_shift.sh``) shifted all eight chains of the routed R06, R08,
-R10, R12, R13 and R14 databases with both clocks at 40 ns and passed.
+R10, R12, R13, R14 and R15 databases with both clocks at 40 ns and passed.
 
 Coverage and mutants
 --------------------

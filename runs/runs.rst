@@ -290,3 +290,13 @@ run used, and the flow's commit where it matters.
      - 0
      - 829,264
      - r14_closure.rst
+   * - R15 clean checkout
+     - ef8d775 (flow of 97fddab)
+     - GDS, whole sign-off (PASS), own checks
+     - +0.035
+     - 0
+     - +0.002
+     - 0
+     - 0
+     - 829,264
+     - r15_closure.rst
