@@ -138,7 +138,7 @@ $(VIEWS)/zunyite_imd.%.lib: $(BUILD)/final.odb flow/stages/views.tcl $(FUNC_SDC)
 	    $(OPENROAD) flow/stages/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 # Pin and macro tables of the routed block for the integration notes, from the files already written
-# RUN=R12 names the run in the tables' header.
+# RUN=R15 names the run in the tables' header.
 RUN :=
 handoff-tables: $(BUILD)/final.def $(BUILD)/views/zunyite_imd.lef
 	$(PYTHON) flow/handoff_tables.py $^ doc/generated $(if $(RUN),--run $(RUN))

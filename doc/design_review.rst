@@ -47,7 +47,7 @@ that covers the fault and its state in this repository.
      - Bench runs with ``axi_rst_n`` alone in mid-pair, a ``CONTEXT`` write in mid-frame, and an AXI access in the first cycle after the reset ends.
    * - DR-7
      - Serious
-     - Eight lanes come nearest 32,000 instances but drop the third 1080p30 stream and cost more than five lanes for the same 12-cycle slot.
+     - If nine lanes come in above 32,000 instances, eight lanes can come nearest, but they drop the third 1080p30 stream and cost more than five lanes for the same 12-cycle slot.
      - ``MODE_LANES`` is nine or five, chosen by the cell count after the first synthesis. The bench limits follow the slot.
      - 53,931 cells at nine lanes and 45,734 at five, so five lanes are used (runs/r01_first_synthesis.rst). The sign-off goals are the five-lane figures (192, 538 and 24 cycles), which the bench meets with 192, 526 and 18.
    * - DR-8

@@ -569,14 +569,112 @@ Sizing
 ``MODE_LANES`` is 9 or 5. Six to eight lanes need the same two passes and
 12-cycle slot as five, so they only add area. The value is chosen after the
 first synthesis as the one whose cell count lies nearer to 32,000 instances,
-and the testbench limits follow the slot (128, 410 and 16 cycles with nine
-lanes, 192, 538 and 24 with five).
+the planned size at nine lanes, and the testbench limits follow the slot
+(128, 410 and 16 cycles with nine lanes, 192, 538 and 24 with five).
 
 The first synthesis gave 53,931 cells at nine lanes and 45,734 at five,
 without buffers and ties (``runs/r01_first_synthesis.rst``). The block
 therefore uses five lanes: 192 cycles per macroblock, which carries sixteen
 D1 streams or two 1080p30 streams. The RTL keeps nine lanes as a parameter
 value that simulates correctly but is not closed.
+
+Planned size at five lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The architecture plan (Floorplan) sized the block at nine lanes as about
+6,000 scan flops of 63.5 um2 and 26,000 other cells of 12 um2. That is about
+32,000 instances and 693,000 um2, or about 797,000 um2 with 15% for the clock
+tree and repair. The plan gives no figure for a unit and none for five lanes,
+so the table compares the first synthesis at five lanes with the plan only in
+total and as flops and other cells.
+
+.. list-table:: First synthesis at five lanes against the plan, without buffers and ties
+   :header-rows: 1
+
+   * - Unit
+     - R01, five lanes
+     - Plan, nine lanes
+   * - Cost lanes (five)
+     - 10,940
+     - no figure for a unit
+   * - Forward path
+     - 8,644
+     - 
+   * - Inverse path
+     - 8,642
+     - 
+   * - Prediction generator
+     - 7,085
+     - 
+   * - Ingest
+     - 3,026
+     - 
+   * - Mode selector
+     - 2,351
+     - 
+   * - Configuration
+     - 2,120
+     - 
+   * - Neighbor store
+     - 1,791
+     - 
+   * - Other modules
+     - 1,135
+     - 
+   * - Total
+     - 45,734
+     - about 32,000
+   * - Flops
+     - 4,754
+     - about 6,000
+   * - Other cells
+     - 40,980
+     - about 26,000
+   * - Standard-cell area, um2
+     - 650,880 (flops without scan)
+     - about 693,000 (scan flops)
+
+The estimate missed on the number of cells other than flops.
+Flops came in below the plan, while the other cells came to 40,980 against
+26,000. Each cost lane takes about 2,190 cells, so nine lanes alone take
+19,692, more than 60% of the plan's total. The forward and inverse paths
+take 17,286 cells together at either lane count, more than half of the
+plan's total.
+
+The cells are smaller than the plan assumed. At the floorplan stage of R12
+the 46,207 cells other than flops, tie cells included, take 419,591 um2,
+about 9.1 um2 each against 12 um2. The area with scan flops therefore comes
+to 728,220 um2, about 5% above the estimate, although the first synthesis has
+43% more cells than planned.
+
+.. list-table:: Planned size at five lanes
+   :header-rows: 1
+
+   * - Figure
+     - Five lanes
+     - Run
+   * - Cells after synthesis
+     - 47,351 (44,914 without buffers and ties)
+     - R15
+   * - Flops, all scan flops of 63.5 um2
+     - 4,860
+     - R15, scan shift simulation
+   * - Cells with scan flops and one tie cell per load
+     - 51,067
+     - R12, floorplan stage
+   * - Standard-cell area with scan flops
+     - 728,220 um2
+     - R12, floorplan stage
+   * - Standard-cell area with 15% for the clock tree and repair
+     - 837,453 um2
+     - R12, floorplan stage
+   * - Standard-cell area after routing and the ECO
+     - 829,264 um2
+     - R15, sign-off
+
+At five lanes the block is therefore planned at about 51,000 instances and
+0.84 mm2 of standard cells, where the plan's 32,000 instances and 0.8 mm2
+were for nine lanes. R15's synthesis gives the same 47,351 cells as R12's.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,6 +1,7 @@
 include = "signoff/zunyite_imd.limits.toml"
 design = "design.json"
-# the flat block holds about 60,000 cells and nine macros, so every tool gets four times its time-out
+# the flat block holds nine macros, 47,351 cells after synthesis and 58,073 nets in the layout
+# (R15), so every tool gets four times its time-out
 patience = 4
 
 # axi_clk is clk divided by two outside the block with rising edges aligned,

@@ -222,7 +222,7 @@ proc legalize_placement {} {
 # Dissolve the placement fences
 # The legalizer keeps every cell out of a fence that is not its own, so a diode or an ECO buffer
 # for a gate in a channel or in the read box was moved up to 420 um away, or found no site at all
-# (DPL-0036). Once the design is routed globally the fences have done their work.
+# (DPL-0036 in R11). Once the design is routed globally the fences have done their work.
 proc dissolve_fences {} {
     set block [ord::get_db_block]
     set count 0

@@ -16,7 +16,7 @@ proc read_timing_views {} {
 set capacitance_scale {slow 1.12 fast 0.88}
 
 # Set wire parasitics for estimates before extraction
-# The values are fitted to the extraction of run R10's routed block (24662 signal nets). Layer
+# The values are fitted to the extraction of run R10's routed block. Layer
 # capacitance is the nominal figure, scaled by 1.12 at the slow corner and 0.88 at the fast corner
 # as sign-off's extraction is. Metal5 carries about twice the capacitance of the earlier figure.
 # Vias cost 20 ohm each (4 ohm for TopVia1), and the placement figures include the vias per um of

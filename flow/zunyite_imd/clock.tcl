@@ -72,7 +72,7 @@ puts "clock: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 # of them with registers on both sides of the column, on one net that ran from x = 63 to 984 um,
 # and left 419 ps of clock slew at them and 0.70 ns of lateness at a scan chain's first register
 # on the same net (R12). They are clocked below from their bank pair's buffer, with the banks'
-# lead, which the select path gains; their data had 4.7 ns to spare in R12.
+# lead, which the select path gains; their data inputs have met setup with it since R13.
 set select_clock_pins {}
 foreach inst [find_flops] {
     if {![string match $select_register_pattern [$inst getName]]} continue
@@ -101,7 +101,7 @@ estimate_parasitics -placement
 # Drive each clock gate's output from a strong buffer beside the gate when its loads lie far away
 # Global placement keeps a gate beside its enable logic, and the tree builder roots the gated tree
 # at the gate's registers. The gate's own output then drove the wire between them, and one context
-# gate in u_nbr_store took 1.07 ns with 1.16 ns of slew on the global routes of a trial run.
+# gate in u_nbr_store took 1.07 ns with 1.16 ns of slew on the global routes of trial T4 (R12).
 proc drive_clock_gates {} {
     global cts_gate_reach cts_split_buffer
     set block [ord::get_db_block]
@@ -133,9 +133,10 @@ drive_clock_gates
 # Split clock nets that drive more than eight pins, or whose far registers see a slow edge
 # The tree builder leaves up to 32 leaf buffers on the first buffer behind a clock gate, and it
 # stops dividing a gated branch at eight sinks however far apart they are, while several branches
-# in u_nbr_store run along the whole bank column. One leaf drove registers 650 um away, whose
-# routed clock slew was 0.41 ns. Each group of nearby pins on such a net gets a buffer of its own,
-# and the new nets are visited again until every clock net drives eight pins.
+# in u_nbr_store run along the whole bank column. One leaf drove registers 650 um away in R08,
+# where the routed clock slew reached 336 ps at typical. Each group of nearby pins on such a net
+# gets a buffer of its own, and the new nets are visited again until every clock net drives eight
+# pins.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set split 0
 set nets [lmap net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { set net } else continue }]
@@ -211,9 +212,9 @@ puts "clock: $split buffers split clock nets"
 
 # Delay the branches of early clock gates to the mean arrival of clk
 # The tree builder balances gated branches against each other only coarsely. After routing, the
-# lane and quantizer gates clocked their registers up to 0.34 ns before the registers that feed
-# them (R09), which cost the lanes' sums most of that in setup. Delay cells ahead of each early
-# gate's clock pin close the gap. Late branches are left as they are.
+# lane and quantizer gates clocked their registers up to 0.34 ns before the mean of clk (R09),
+# which cost the lanes' sums most of that in setup. Delay cells ahead of each early gate's clock
+# pin close the gap. Late branches are left as they are.
 set gated [dict create]
 set clocked {}
 foreach inst [find_flops] {
@@ -276,9 +277,9 @@ set read_latency [mean_flop_arrival $read_flops]
 puts [format "clock: clk mean %.3f ns, %d bank read registers %.3f ns" $core_latency [llength $read_flops] $read_latency]
 
 # Find the leaf buffers that clock the pixel port's registers, and their delay to the registers
-# The fence lies at the far west end of the register tree, where the clock came 0.55 ns after the
-# mean, past sign-off's window for port registers (0.5 ns with macros). These leaf buffers are
-# hung below from a tap that meets the mean, like the SRAMs.
+# The fence lies at the far west end of the register tree, where the clock came 0.51 ns after the
+# mean in R08, past sign-off's window for port registers (0.5 ns with macros). These leaf buffers
+# are hung below from a tap that meets the mean, like the SRAMs.
 set port_leaves [dict create]
 set port_flops {}
 foreach inst [port_cone [ports_matching {pix_in_*}]] {
@@ -319,8 +320,8 @@ foreach inst [port_cone [ports_matching {scan_in*}]] {
 # That is the tree of the free flops, which the tree builder roots at clk_regs. Each bank pair gets
 # a buffer in its channel, between the two clock pins. One buffer for all six banks, with its net
 # run around the column to the three channels, gave the banks 0.47 ns of clock slew and a clock
-# 0.45 ns after the read registers' where 0.3 ns before was set. The other SRAMs get a buffer each,
-# in the channel that their pins face.
+# 0.45 ns after the read registers' where 0.3 ns before was set (R09). The other SRAMs get a
+# buffer each, in the channel that their pins face.
 set taps {}
 foreach tap [ungated_tree_nets [$block findNet clk_regs]] {
     set driver [[[lindex $tap 1] getInst] getName]
@@ -384,8 +385,9 @@ dict for {group pins} $groups {
 
     # Feed the hung buffer from a buffer that will sit beside its tap's driver
     # A hung buffer's wire on an upper tree net delayed every register below that net: in trial T6
-    # the pixel port's 1,300 um wire put a scan chain head 0.29 ns later, and a chain head's own wire
-    # put four banks 0.18 ns later. The tap then carries one pin and a short wire.
+    # the pixel port's hung buffer put a scan chain head 0.29 ns later, and in a first version of
+    # trial T6b a chain head's own wire put the banks below it 0.18 ns later. The tap then carries
+    # one pin and a short wire.
     set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] hung_clock_tap_$index]
     set tap_net [odb::dbNet_create $block hung_clock_tap_net_$index]
     $tap_net setSigType CLOCK
@@ -523,8 +525,8 @@ foreach entry $hung {
 
 # Delay the read registers' gate until every bank leads them by the set lead
 # No tap lets a bank buffer reach its target where the channel lies far from the early tree nets:
-# banks 0 and 1 came 0.26 ns late at trial T6's tree, and led their read registers by 0.04 ns.
-# The read registers launch paths with 2.4 ns to spare (R12), so their branch is made later.
+# banks came up to 0.26 ns late at trial T6's tree, and led their read registers by as little as
+# 0.04 ns. The paths that the read registers launch have met setup with the later branch since R13.
 set read_gate [clock_gate_above [[lindex $read_flops 0] findITerm CLK]]
 foreach inst $read_flops {
     if {[clock_gate_above [$inst findITerm CLK]] ne $read_gate} { error "clock: [$inst getName] is not behind [$read_gate getName]" }

@@ -14,7 +14,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # The cells are timed with the Liberty that sign-off reads, the OpenROAD flow's copy of the kit's
-# views (revision 0.1.3). The kit's revision 0.1.4 put paths up to 0.29 ns slower on R10.
+# views (revision 0.1.3). R10 was timed with the kit's revision 0.1.4, one cause of its estimates
+# running 0.59 ns optimistic.
 set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set cell_lib(typ) $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib(slow) $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -54,7 +54,7 @@ at the slow corner with 5% OCV and 250 ps of uncertainty.
 | Throughput | 192 cycles per macroblock with five lanes | 192 | R15, sign-off bench, `+test=workload` |
 | Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | R15, sign-off bench and gatesim |
 | Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | R15, sign-off bench and gatesim |
-| Size | about 32,000 instances planned | 47,351 cells after synthesis, 44,914 without buffers and ties | R15, synthesis and sign-off |
+| Size | about 51,000 instances and 0.84 mm2 of standard cells planned at five lanes (the plan's 32,000 instances were for nine lanes) | 47,351 cells after synthesis, 44,914 without buffers and ties, 4,860 flops, 829,264 um2 of standard cells routed | R15, synthesis and sign-off |
 | Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | die 3,121,311 um2, core 2,464.32 x 1,232.28 um, 52.9% routed | R15, sign-off and `make check-routed` |
 | Coverage | 90% lines and branches | 100% and 100% | R15, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R15, sign-off mutants |
