@@ -36,8 +36,8 @@ define openroad_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all release synth floorplan place cts route eco eco2 finish views handoff-tables flow-ci check-floorplan check-routed test flow-tests \
-    model-check function-check early-check fourstate scan-shift picture signoff clean FORCE
+.PHONY: all release synth floorplan place cts route eco eco2 finish views handoff-tables flow-ci check-floorplan check-routed \
+    check-handoff-sdc test flow-tests model-check function-check early-check fourstate scan-shift picture signoff clean FORCE
 all: finish
 
 release: $(KIT)/MANIFEST
@@ -125,10 +125,12 @@ $(HASH)/eco.sha: $(BUILD)/route.odb
 $(HASH)/eco2.sha: $(BUILD)/eco.odb
 $(HASH)/finish.sha: $(BUILD)/eco2.odb
 
-# Hand-off views: a timing model for each corner, each in its own session, and the parasitics
+# Hand-off views: a timing model for each corner, each in its own session, the parasitics and the
+# constraints of both modes
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/zunyite_imd.slow.lib $(VIEWS)/zunyite_imd.typ.lib $(VIEWS)/zunyite_imd.fast.lib
-	cp $(BUILD)/final.v $(BUILD)/final.gds $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(VIEWS)/zunyite_imd.$(mode).$(corner).sdc))
+views: $(VIEWS)/zunyite_imd.slow.lib $(VIEWS)/zunyite_imd.typ.lib $(VIEWS)/zunyite_imd.fast.lib $(HANDOFF_SDC)
+	cp $(BUILD)/final.v $(BUILD)/final.gds $(VIEWS)/
 	$(PYTHON) flow/sram_release.py check $(VIEWS)/final.v $(VIEWS)/zunyite_imd.lef $(VIEWS)/*.lib
 	@ls -l $(VIEWS)
 
@@ -136,6 +138,19 @@ $(VIEWS)/zunyite_imd.%.lib: $(BUILD)/final.odb flow/stages/views.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEWS) $(LOGS)
 	CORNER=$* VIEW_DIR=$(VIEWS) FUNC_SDC=$(FUNC_SDC) STAGE_INPUT=$(BUILD)/final.odb \
 	    $(OPENROAD) flow/stages/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+# Plain SDC of each mode and corner, each in its own session on the parasitics that the models leave
+$(VIEWS)/zunyite_imd.%.sdc: $(BUILD)/final.odb flow/stages/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+    $(VIEWS)/zunyite_imd.slow.lib $(VIEWS)/zunyite_imd.typ.lib $(VIEWS)/zunyite_imd.fast.lib
+	@mkdir -p $(VIEWS) $(LOGS)
+	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) SDC=flow/constraints/zunyite_imd.$(basename $*).sdc \
+	    VIEW_DIR=$(VIEWS) STAGE_INPUT=$(BUILD)/final.odb \
+	    $(OPENROAD) flow/stages/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
+
+# Read each hand-off SDC on its own, and time its mode and corner with it and with the project's
+check-handoff-sdc: $(HANDOFF_SDC)
+	@mkdir -p $(LOGS)
+	tests/check_handoff_sdc.sh $(HANDOFF_SDC) 2>&1 | tee $(LOGS)/check_handoff_sdc.log
 
 # Pin and macro tables of the routed block for the integration notes, from the files already written
 # RUN=R15 names the run in the tables' header.
@@ -200,6 +215,7 @@ signoff: views
 	tests/run_scan_shift.sh $(BUILD)/final.odb || status=1; \
 	tests/run_fourstate.sh || status=1; \
 	$(MAKE) --no-print-directory check-routed || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	echo "signoff: own checks and sign-off done, status $$status"; \
 	exit $$status
 
@@ -213,6 +229,7 @@ flow-tests: $(BUILD)/place.odb
 	tests/test_withdrawn_macro.sh
 	tests/test_flow_checks.sh
 	tests/test_check_floorplan.sh
+	tests/test_handoff_sdc.sh
 
 clean:
 	rm -rf $(BUILD) $(KIT)

@@ -114,7 +114,7 @@ the paths between its two clocks.
 
 The Liberty models time the functional mode only. Each is written from the
 routed block and its extracted wires under the functional constraints
-(``zunyite_imd.func.sdc``). The SRAM arcs inside them come from the kit's
+(``flow/constraints/zunyite_imd.func.sdc``). The SRAM arcs inside them come from the kit's
 Liberty views of the macros at the model's own corner. The slow and fast
 models take the extracted capacitance scaled by 1.12 and 0.88, as sign-off
 scales it. The models are written without the ports' driving cell, which
@@ -123,15 +123,42 @@ would otherwise be added to every arc.
 Shift mode is not modeled. To time the scan chains you read the block's
 netlist (``final.v``) and parasitics (``zunyite_imd.spef``) in place of the
 model, with the kit's standard-cell and SRAM Liberty views, and time the
-chains flat at the chip. Both files are among the hand-off views. The SPEF is
-the one extraction and is not scaled, so scale its capacitance at the slow
-and fast corners as the models do. The block's shift constraints
-(``zunyite_imd.shift.sdc``) hold the chains' port budgets, but like the
-functional constraints they source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which sets the budgets against the mean register clock
-arrival. That file belongs to the sign-off tool and is not a hand-off file,
-so the shift constraints can be read only where it is installed. Elsewhere
-you give the chains' budgets in your own test-mode constraints.
+chains flat at the chip under the shift constraints of the corner
+(``zunyite_imd.shift.slow.sdc`` and so on). The netlist, the SPEF and the
+constraints are among the hand-off views. The SPEF is the one extraction and
+is not scaled, so scale its capacitance at the slow and fast corners as the
+models do.
+
+Constraints
+-----------
+
+The constraints are plain SDC, one file for each mode and corner
+(``zunyite_imd.func.slow.sdc``, ``zunyite_imd.func.typ.sdc``,
+``zunyite_imd.func.fast.sdc`` and the same three for ``shift``), so any SDC
+reader can take them without the flow's files or the sign-off tool's.
+``make views`` writes each in a session of its own from the final database,
+with that corner's Liberty and extracted parasitics loaded, after reading the
+project's constraints of the mode (``flow/constraints/``) with the clock tree
+built. They hold the clocks and their uncertainty, including the uncertainty
+between ``clk`` and ``axi_clk``, the derating, the case analysis, the ports'
+driving cell and load, the port budgets, the reset exceptions and the
+propagated clocks. The reasons for each budget and exception are given as
+comments in the project's constraints.
+
+Each port budget is measured from a named register clock pin
+(``-reference_pin``), so the chip's clock tree is not assumed. That pin is the
+register nearest the block's mean clock arrival at the file's corner. The
+register differs between corners, which is why each corner has its own file.
+Use the file of the corner that you time, as sign-off does.
+
+``make check-handoff-sdc`` checks every file, and ``make signoff`` runs it.
+Each file is scanned for commands that read files or run programs. It is then
+read on its own in a fresh OpenROAD session with the database and the Liberty
+views, in which those commands are refused to the SDC. Last, each mode and
+corner is timed twice in one-corner sessions with the extracted parasitics,
+under the project's constraints and under the written file. The worst setup
+and hold slack, overall and on the paths from the inputs and to the outputs,
+must agree within 0.0005 ns.
 
 Hand-off views
 --------------
@@ -163,8 +190,8 @@ names the run in the tables' titles.
    * - ``zunyite_imd.spef``
      - Parasitics of the routed block, from the kit's one set of extraction rules, not scaled
      - ``make views``
-   * - ``zunyite_imd.func.sdc``, ``zunyite_imd.shift.sdc``
-     - Constraints of both modes
+   * - ``zunyite_imd.func.slow.sdc`` to ``zunyite_imd.shift.fast.sdc``
+     - Constraints of each mode and corner as plain SDC, written from the final database, with the reference pins named
      - ``make views``
    * - ``doc/generated/pins.rst``, ``doc/generated/macros.rst``
      - Pin table by edge and SRAM macro table, as included above

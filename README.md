@@ -91,9 +91,10 @@ verdict of SIGNOFF PASS counts as signed off.
 make test        # what CI runs: model, sign-off function checks, flow through placement, early sign-off, four-state run
 make place       # synthesis, floorplan, power grid, scan chains, placement
 make route       # clock trees, global and detailed routing
-make eco         # timing ECO on the routed database, two rounds
+make eco         # timing ECO on the routed database: two rounds, then a hold round on their extraction where needed
 make finish      # checks, netlist, DEF, LEF, SPEF and GDS
-make views       # hand-off views, one timing model per corner
+make views       # hand-off views: a timing model per corner, the parasitics, plain SDC of each mode and corner
+make check-handoff-sdc  # each hand-off SDC read on its own and timed against the project's constraints
 make signoff     # every stage, the views, the whole sign-off and the project's own checks
 make picture     # layout picture of the routed block by unit
 make flow-tests  # the flow's own checks, each on its bad inputs
@@ -141,5 +142,6 @@ Release 1.0 (tag `v1.0`) was the routed block of R13, which missed setup by
 (`runs/r13_closure.rst`).
 
 The hand-off views, the pin and macro tables and the bank map are described
-in the integration notes. `make views` builds the views and
+in the integration notes. `make views` builds the views, among them plain SDC
+of each mode and corner written from the final database, and
 `make handoff-tables` the tables, which were last written from R15.
