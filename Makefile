@@ -36,8 +36,9 @@ define openroad_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
 endef
 
-.PHONY: all release synth floorplan place cts route eco eco2 finish views handoff-tables flow-ci check-floorplan check-routed \
-    check-handoff-sdc test flow-tests model-check function-check early-check fourstate scan-shift picture signoff clean FORCE
+.PHONY: all release synth floorplan place cts route eco eco2 eco3 finish views handoff-tables flow-ci check-floorplan \
+    check-routed check-handoff-sdc test flow-tests model-check function-check early-check fourstate scan-shift picture signoff \
+    clean FORCE
 all: finish
 
 release: $(KIT)/MANIFEST
@@ -46,7 +47,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco2.odb
+eco: $(BUILD)/eco3.odb
 finish: $(BUILD)/final.odb
 
 # CI: through placement, then hold the result to the floorplan and scan targets
@@ -73,7 +74,9 @@ eco_inputs := $(BUILD)/route.odb flow/stages/eco.tcl flow/zunyite_imd/eco.tcl $(
     $(FUNC_SDC) $(SCAN_SDC)
 eco2_inputs := $(BUILD)/eco.odb flow/stages/eco2.tcl flow/stages/eco.tcl flow/zunyite_imd/eco.tcl $(eco_settings) $(LIBRARY) \
     $(FUNC_SDC) $(SCAN_SDC)
-finish_inputs := $(BUILD)/eco2.odb flow/stages/finish.tcl flow/stages/gds.py $(finish_settings) $(LIBRARY) \
+eco3_inputs := $(BUILD)/eco2.odb flow/stages/eco3.tcl flow/stages/eco.tcl flow/zunyite_imd/eco.tcl $(eco_settings) $(LIBRARY) \
+    $(FUNC_SDC) $(SCAN_SDC)
+finish_inputs := $(BUILD)/eco3.odb flow/stages/finish.tcl flow/stages/gds.py $(finish_settings) $(LIBRARY) \
     $(FUNC_SDC) $(SCAN_SDC) $(SHIFT_SDC)
 
 $(HASH)/%.sha: FORCE
@@ -112,8 +115,11 @@ $(BUILD)/eco.odb: $(HASH)/eco.sha
 $(BUILD)/eco2.odb: $(HASH)/eco2.sha
 	$(call openroad_stage,eco2,$(BUILD)/eco.odb,$@)
 
+$(BUILD)/eco3.odb: $(HASH)/eco3.sha
+	$(call openroad_stage,eco3,$(BUILD)/eco2.odb,$@)
+
 $(BUILD)/final.odb: $(HASH)/finish.sha
-	$(call openroad_stage,finish,$(BUILD)/eco2.odb,$@)
+	$(call openroad_stage,finish,$(BUILD)/eco3.odb,$@)
 
 # Each stage's hash covers the previous stage's result, so build that first
 $(HASH)/synth.sha: $(KIT)/MANIFEST
@@ -123,7 +129,8 @@ $(HASH)/cts.sha: $(BUILD)/place.odb
 $(HASH)/route.sha: $(BUILD)/cts.odb
 $(HASH)/eco.sha: $(BUILD)/route.odb
 $(HASH)/eco2.sha: $(BUILD)/eco.odb
-$(HASH)/finish.sha: $(BUILD)/eco2.odb
+$(HASH)/eco3.sha: $(BUILD)/eco2.odb
+$(HASH)/finish.sha: $(BUILD)/eco3.odb
 
 # Hand-off views: a timing model for each corner, each in its own session, the parasitics and the
 # constraints of both modes

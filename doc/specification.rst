@@ -981,5 +981,17 @@ tried a move on was timed on its placement estimate, 0.125 pF against
 0.086 pF extracted, so the repair's 0.04 ns margin did not hold there. R15, the first clean run
 with both changes, repeated T9's databases bit for bit and ended SIGNOFF PASS
 with the same figures (runs/r15_closure.rst).
+
+Setup repair in the ECO aims at +0.12 ns, 0.02 ns past the 0.10 ns of setup
+margin that the block is closed to. R15 aimed at +0.02 ns and ended at
++0.035 ns.
+
+A third round repairs hold only. It reads the second round's extraction and,
+when an endpoint there is short of the 0.04 ns margin at the slow or fast
+corner, repeats the hold step, routes the new buffers and extracts again. In
+R15 the second round left +0.002 ns at the fast corner because the net that
+it had changed was timed on its placement estimate, and the third round times
+every net that the first two touched on its routed wires.
+
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.

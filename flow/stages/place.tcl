@@ -141,7 +141,7 @@ set geometry [neighbor_geometry [dict get $cone read_area]]
 
 # Remove the buffers that timing-driven placement left on the cone's old wires, before packing
 # A cell behind such a buffer found no packed driver and took the channel mouth as its target: in
-# R12, 31 cells of pair 2's select sat up to 600 um east of the pins that feed them, and the
+# R12, 31 cells of pair 2's select sat far east of the pins that feed them, and the
 # 2:1 select's weak output drove that wire (0.61 ns on the worst bank 5 read path).
 # RSZ-0026 counts every buffer that the resizer removed in this session, timing-driven placement's
 # included, so the count printed below is taken from the database.

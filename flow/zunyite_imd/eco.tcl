@@ -21,6 +21,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# End a hold round early when the extracted wires already give every endpoint its hold margin
+if {![info exists eco_hold_only]} { set eco_hold_only 0 }
+if {$eco_hold_only && [worst_slack -min] >= $eco_hold_margin} {
+    puts "eco: hold on the wires of $eco_input meets the [format %.3f $eco_hold_margin] ns margin, nothing to repair"
+    return
+}
+
 # Note each cell's master and place, to find what the repair touched
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -30,8 +37,10 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
+if {!$eco_hold_only} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
+}
 
 # Buffer the weak drivers that repair leaves on missing paths
 # Repair cannot rebuffer on extracted wires (RSZ-0075), so a cell that has no larger size keeps a
@@ -70,8 +79,10 @@ proc buffer_weak_drivers {prefix margin max_slew buffer_cell} {
     }
     puts "eco: [llength $found] weak drivers buffered"
 }
-buffer_weak_drivers $eco_output $eco_setup_margin $eco_weak_slew $eco_weak_buffer
-report_worst_slack -max -digits 3
+if {!$eco_hold_only} {
+    buffer_weak_drivers $eco_output $eco_setup_margin $eco_weak_slew $eco_weak_buffer
+    report_worst_slack -max -digits 3
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
 # Repair the capacitance and slew that the hold buffers' new wires add

@@ -138,7 +138,9 @@ set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_setup_margin 0.02
+# Setup repair aims 0.02 ns past the 0.10 ns of setup margin that the block is closed to, since
+# R15's second round read +0.025 ns on its estimates and +0.035 ns extracted.
+set eco_setup_margin 0.12
 # Sign-off read hold 21 ps worse than this stage's own timing behind scan_in[1] in R12 (-0.002 ns
 # against +0.019 ns), so hold is repaired with twice the old margin.
 set eco_hold_margin 0.04
