@@ -83,11 +83,43 @@ if {!$eco_hold_only} {
     buffer_weak_drivers $eco_output $eco_setup_margin $eco_weak_slew $eco_weak_buffer
     report_worst_slack -max -digits 3
 }
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+if {!$eco_hold_only} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
-# Repair the capacitance and slew that the hold buffers' new wires add
-# In R12 one read register's output ended at 301.5 fF after this stage (limit 300).
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    # Repair the capacitance and slew that the hold buffers' new wires add
+    # In R12 one read register's output ended at 301.5 fF after this stage (limit 300).
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+
+# Put a delay cell in front of each pin that the extracted wires leave short of the hold margin
+# Repair times a net on its placement estimate once it has tried a move there. On R15's routed
+# database the mode memory's A_DIN[46] then read +0.040 ns where its extracted wire gave
+# +0.002 ns, and repair stopped without a buffer. A delay cell beside the pin adds its own delay
+# and a short wire, whatever the estimate. Ports and pins without the setup room for it are listed.
+if {$eco_hold_only} {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $eco_hold_margin -sort_by_slack] {
+        lappend short [list [$path_end pin] [expr {[$path_end slack] * 1e9}]]
+    }
+    set index 0
+    foreach item $short {
+        lassign $item pin hold
+        set name [get_full_name $pin]
+        set setup [get_property $pin slack_max]
+        if {[$pin is_top_level_port] || $setup < $eco_hold_setup_room} {
+            puts [format "eco: %s at %+.3f ns of hold and %.3f ns of setup is left as it is" $name $hold $setup]
+            continue
+        }
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        insert_buffer -buffer_cell $eco_hold_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [micron [$box xCenter]] [micron [$box yCenter]]] \
+            -buffer_name ${eco_output}_hold_$index -net_name ${eco_output}_hold_net_$index
+        puts [format "eco: %s at %+.3f ns of hold gets a %s" $name $hold $eco_hold_cell]
+        incr index
+    }
+    puts "eco: $index delay cells in front of pins short of hold"
+}
 
 # Legalize new and resized cells around the untouched ones
 # The untouched cells are locked for the legalizer, so that their routing stays valid. Buffers

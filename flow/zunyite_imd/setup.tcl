@@ -144,6 +144,9 @@ set eco_setup_margin 0.12
 # Sign-off read hold 21 ps worse than this stage's own timing behind scan_in[1] in R12 (-0.002 ns
 # against +0.019 ns), so hold is repaired with twice the old margin.
 set eco_hold_margin 0.04
+# The hold round's delay cell, and the setup slack that a pin must have to take one
+set eco_hold_cell sg13g2_dlygate4sd3_1
+set eco_hold_setup_room 1.5
 set eco_slew_margin 20
 # A driver on a missing path with more slew than this at slow gets a buffer beside it (see the ECO)
 set eco_weak_slew 1.0
