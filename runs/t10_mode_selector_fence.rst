@@ -86,6 +86,8 @@ been there were legalized out of the fence, and their sums missed by up to
 0.753 ns, while the paths from the selector's registers got no better.
 
 Only T10b improved the selector's paths, and it fails the floorplan check.
-The closing run R16 therefore ran without a fence, and the setup margin rests
-on the ECO's repair, which now aims at +0.12 ns. What still limits setup is
-listed with R16's figures in ``r16_closure.rst``.
+The closing run therefore ran without a fence. The path was mended in the
+ECO instead: with setup repair aiming at +0.12 ns, the weak-driver step of the
+first round now reaches the sg13g2_nand4_1 that drives ``chosen_prediction[44]``
+(1.646 ns of slew) and buffers it, and ``residual[98]`` reads +0.475 ns after
+the ECO of trial T11 (``r17_closure.rst``).

@@ -21,10 +21,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# End a hold round early when the extracted wires already give every endpoint its hold margin
-if {![info exists eco_hold_only]} { set eco_hold_only 0 }
-if {$eco_hold_only && [worst_slack -min] >= $eco_hold_margin} {
-    puts "eco: hold on the wires of $eco_input meets the [format %.3f $eco_hold_margin] ns margin, nothing to repair"
+# End the last round early when the extracted wires already meet both margins
+if {![info exists eco_last_round]} { set eco_last_round 0 }
+if {$eco_last_round && [worst_slack -min] >= $eco_hold_margin && [worst_slack -max] >= $eco_setup_margin} {
+    puts "eco: the wires of $eco_input meet the setup and hold margins, nothing to repair"
     return
 }
 
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance, setup and hold on the extracted wires
 remove_fillers
 global_route -start_incremental
-if {!$eco_hold_only} {
+if {!$eco_last_round} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100
 }
@@ -79,11 +79,11 @@ proc buffer_weak_drivers {prefix margin max_slew buffer_cell} {
     }
     puts "eco: [llength $found] weak drivers buffered"
 }
-if {!$eco_hold_only} {
+if {!$eco_last_round} {
     buffer_weak_drivers $eco_output $eco_setup_margin $eco_weak_slew $eco_weak_buffer
     report_worst_slack -max -digits 3
 }
-if {!$eco_hold_only} {
+if {!$eco_last_round} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 
     # Repair the capacitance and slew that the hold buffers' new wires add
@@ -91,12 +91,21 @@ if {!$eco_hold_only} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 
+# Resize and swap pins on the paths that the extracted wires leave short of the setup margin
+# A new buffer's wires would be timed on estimates again. In trial T12 one pin swap at the 3:1
+# select took bank_rd_q[16] from +0.058 ns to +0.152 ns as extracted after the round.
+if {$eco_last_round} {
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 5 -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    report_worst_slack -max -digits 3
+}
+
 # Put a delay cell in front of each pin that the extracted wires leave short of the hold margin
 # Repair times a net on its placement estimate once it has tried a move there. On R15's routed
 # database the mode memory's A_DIN[46] then read +0.040 ns where its extracted wire gave
 # +0.002 ns, and repair stopped without a buffer. A delay cell beside the pin adds its own delay
 # and a short wire, whatever the estimate. Ports and pins without the setup room for it are listed.
-if {$eco_hold_only} {
+if {$eco_last_round} {
     set short {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                           -slack_max $eco_hold_margin -sort_by_slack] {
