@@ -986,12 +986,20 @@ Setup repair in the ECO aims at +0.12 ns, 0.02 ns past the 0.10 ns of setup
 margin that the block is closed to. R15 aimed at +0.02 ns and ended at
 +0.035 ns.
 
-A third round repairs hold only. It reads the second round's extraction and,
-when an endpoint there is short of the 0.04 ns margin at the slow or fast
-corner, repeats the hold step, routes the new buffers and extracts again. In
-R15 the second round left +0.002 ns at the fast corner because the net that
-it had changed was timed on its placement estimate, and the third round times
-every net that the first two touched on its routed wires.
+A third and last round reads the second round's extraction. Where an
+endpoint there is short of the setup margin (+0.12 ns) it resizes cells and
+swaps pins on the path, and adds no buffer, because a new buffer's wires would
+be timed on estimates again. Where an endpoint is short of the 0.04 ns hold
+margin at the slow or fast corner and has 1.5 ns of setup to spare, it puts a
+delay cell (sg13g2_dlygate4sd3_1) in front of the pin. Repair is not used for
+hold here, because once it has tried a move on a net it times that net on its
+placement estimate: in trial T11 the mode memory's ``A_DIN[46]``
+then read +0.040 ns where its extracted wire gave +0.002 ns, and repair added
+nothing. The round then routes the changed nets and extracts the block again.
+On the second round of the ECO on B16, a clean build of R15's flow whose
+routes extract to R15's -0.227 ns of setup and -0.291 ns of hold, it took
+setup from +0.057 ns to +0.137 ns and hold from +0.002 ns to +0.040 ns as
+extracted by the flow (trial T12, ``runs/t12_last_eco_round.rst``).
 
 ``runs/excerpts/r10_estimates.txt`` lists estimated against extracted
 capacitance for the 20 longest nets and the nets of the 20 worst paths.

@@ -300,3 +300,103 @@ run used, and the flow's commit where it matters.
      - 0
      - 829,264
      - r15_closure.rst
+   * - B16 clean build
+     - 040d593 (R15's flow)
+     - routing
+     - -0.227
+     - 
+     - -0.291
+     - 0
+     - 
+     - 
+     - b16_estimates.rst
+   * - T10a (trial)
+     - working tree after 040d593, B16's floorplan
+     - placement (diverged, GPL-0305)
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+     - t10_mode_selector_fence.rst
+   * - T10b (trial)
+     - working tree after 040d593, B16's floorplan
+     - placement
+     - 0.000
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 777,403
+     - t10_mode_selector_fence.rst
+   * - T10c (trial)
+     - working tree after e31f3f1, B16's floorplan
+     - placement
+     - -0.017
+     - -0.017
+     - not run
+     - not run
+     - not run
+     - 783,685
+     - t10_mode_selector_fence.rst
+   * - T10d (trial)
+     - working tree after e31f3f1, B16's floorplan
+     - placement
+     - -0.753
+     - -5.113
+     - not run
+     - not run
+     - not run
+     - 772,780
+     - t10_mode_selector_fence.rst
+   * - T11 (trial)
+     - 6ac3dd4, B16's routed database
+     - two ECO rounds
+     - +0.057
+     - 
+     - +0.002
+     - 0
+     - 
+     - 
+     - t12_last_eco_round.rst
+   * - R16 clean checkout
+     - 6ac3dd4
+     - stopped in routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - t12_last_eco_round.rst
+   * - R17 clean checkout
+     - 2b57fd2
+     - stopped in routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - t12_last_eco_round.rst
+   * - T12 (trial)
+     - working tree after 2b57fd2, T11's second round
+     - last ECO round
+     - +0.137
+     - 0
+     - +0.040
+     - 0
+     - 
+     - 
+     - t12_last_eco_round.rst
+   * - T12b (trial)
+     - 90fdd36, T11's second round
+     - last ECO round, GDS, whole sign-off (PASS), own checks
+     - +0.137
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 829,384
+     - t12_last_eco_round.rst

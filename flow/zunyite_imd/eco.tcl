@@ -101,9 +101,9 @@ if {$eco_last_round} {
 }
 
 # Put a delay cell in front of each pin that the extracted wires leave short of the hold margin
-# Repair times a net on its placement estimate once it has tried a move there. On R15's routed
-# database the mode memory's A_DIN[46] then read +0.040 ns where its extracted wire gave
-# +0.002 ns, and repair stopped without a buffer. A delay cell beside the pin adds its own delay
+# Repair times a net on its placement estimate once it has tried a move there. In trial T11 the
+# mode memory's A_DIN[46] then read +0.040 ns where its extracted wire gave +0.002 ns, and repair
+# stopped without a buffer. A delay cell beside the pin adds its own delay
 # and a short wire, whatever the estimate. Ports and pins without the setup room for it are listed.
 if {$eco_last_round} {
     set short {}

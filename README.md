@@ -25,11 +25,24 @@ Release 1.1 (tag `v1.1`) is R15's block. The release bars,
 SIGNOFF PASS with 30 checks passed, among them the lock and the comparison with
 R15's recorded figures (`runs/excerpts/r15_release.txt`).
 
-Two margins are thin, and any change that moves the routing can turn them
-into misses: setup +0.035 ns at `u_fwd_quant.residual[98]`, and hold
+Two margins of R15 are thin, and any change that moves the routing can turn
+them into misses: setup +0.035 ns at `u_fwd_quant.residual[98]`, and hold
 +0.002 ns at `A_DIN[46]` of the mode memory at the fast corner, where the
-ECO's hold repair counted a placement estimate heavier than the routed wire
-(see Open items).
+ECO's hold repair counted a placement estimate heavier than the routed wire.
+
+**Release 1.2 is not out yet, and 1.1 stays the signed-off release.** The flow
+at the head of the repository mends both margins: the ECO's setup repair aims
+at +0.12 ns, which brings the weak driver on R15's worst path into its reach,
+and a last ECO round resizes for setup and puts delay cells in front of
+hold-critical pins on the extracted wires. The hand-off constraints are now
+plain SDC for each mode and corner, written from the final database and
+checked on their own (`make check-handoff-sdc`). Trial T12b ran this ECO on
+B16, a clean build of R15's flow, and then finishing, the views and the whole
+sign-off: SIGNOFF PASS with 29 checks passed, with setup +0.137 ns and hold +0.099, +0.081 and
++0.039 ns at slow, typical and fast (`runs/t12_last_eco_round.rst`). No clean
+run of this flow has finished yet: R16 and R17 were stopped during routing
+when trials showed their flows short, so the closing run of 1.2 is still to
+be made.
 
 ## Targets and results
 
@@ -91,7 +104,7 @@ verdict of SIGNOFF PASS counts as signed off.
 make test        # what CI runs: model, sign-off function checks, flow through placement, early sign-off, four-state run
 make place       # synthesis, floorplan, power grid, scan chains, placement
 make route       # clock trees, global and detailed routing
-make eco         # timing ECO on the routed database: two rounds, then a hold round on their extraction where needed
+make eco         # timing ECO on the routed database: two rounds, then a last round on their extraction where needed
 make finish      # checks, netlist, DEF, LEF, SPEF and GDS
 make views       # hand-off views: a timing model per corner, the parasitics, plain SDC of each mode and corner
 make check-handoff-sdc  # each hand-off SDC read on its own and timed against the project's constraints
@@ -107,10 +120,13 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 
 ## Open items
 
-Nothing is open against sign-off. The figures below are from R15.
+Nothing is open against sign-off for release 1.1, whose figures are R15's.
+Release 1.2 waits for its closing run.
 
-- The ECO's hold repair counts placement estimates on nets that it tries moves on, where the routed wire can be lighter: in R15 (as in trial T9) it left `A_DIN[46]` of the mode memory at +0.002 ns at the fast corner, against its 0.04 ns margin. The path passes, but with no room; `runs/r14_closure.rst` gives the reading.
-- Setup passes by 0.035 ns at `u_block_path.u_fwd_quant.residual[98]`, from `u_mode_sel.top_available`. The mode selector's cells sit in the south-east, far from the forward path that they feed (picture), which makes the `chosen_prediction` wires long.
+- Release 1.2 needs one `make signoff RECORD=--record` from a clean checkout of the current flow, then `signoff run signoff/zunyite_imd.toml --release` on its build. The flow's changes since R15 (the ECO's setup aim, its last round and the hand-off SDC) ran only in trials on B16's databases, the last round in T12b through the whole sign-off; two clean runs (R16, R17) were stopped during routing when trials showed their flows short (`runs/t12_last_eco_round.rst`).
+- R15's hold is thin: +0.002 ns at `A_DIN[46]` of the mode memory at the fast corner. The ECO's hold repair times a net that it has tried a move on by its placement estimate (0.125 pF against 0.086 pF extracted there). The last ECO round now puts delay cells in front of such pins on the extracted wires (T12b: +0.039 ns at fast), pending the clean run.
+- R15's setup margin is +0.035 ns at `residual[98]`, behind the sg13g2_nand4_1 that drives `chosen_prediction[44]` 296 um. Fencing the mode selector's decision logic between the lanes and the prediction select was tried four ways and none landed: the placer's own fence diverged (`GPL-0305`), the packed fence with a second placement broke the placed utilization check (55.0%), and the packed fence without it displaced the lane adders (-0.753 ns at placement) (`runs/t10_mode_selector_fence.rst`). The ECO buffers that driver instead once setup repair aims at +0.12 ns, and the neighbor reads behind the 3:1 select then limit setup (T12b: +0.137 ns at `bank_rd_q[8]`), pending the clean run.
+- Estimates before detailed routing stay optimistic. On B16 the routing stage closed to -0.050 ns on global routes and the extraction read -0.227 ns; the global-route estimate of the 20 worst paths is off by +0.051 ns on average and up to 0.375 ns, by net rather than by layer (a weak driver on a heavily coupled wire, short nets that global routing lengthens), so a refit of the layer capacitances did not close the gap and was not adopted. The first ECO round still starts 0.30 ns from its end (`runs/b16_estimates.rst`). Buffering weak drivers in the routing stage was not tried.
 - The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.083% against 2.5%.
 - Layer density was not checked: sign-off judges the kit's density rules only after fill, and the block has no metal or active fill, which the chip's fill provides (R15 and its release run print "density was not checked"). The release run's DRC also left out the kit's extra rules (590 rules run, against 862 in R15's own sign-off, both clean).
 - The routing stage routes a third time when its second antenna check still finds a net over the ratio, as in R14 and R15 (one net, about 12 minutes; `runs/r15_closure.rst`).
