@@ -953,7 +953,8 @@ with 0.02 ns, sign-off read hold 21 ps worse than the flow behind
 buffers are in, since one read register's output ended the stage at 301.5 fF
 in R12 (limit 300 fF).
 
-The ECO runs in two rounds. Each round repairs on the extracted wires, routes
+The ECO repairs in two rounds, and a last round follows them (below). Each
+round repairs on the extracted wires, routes
 the changed nets and extracts the block again for the next. The buffers, hold
 buffers and reroutes of one round are timed on wire-load estimates until that
 extraction, and in R13 the single round left setup at -0.006 ns, hold at

@@ -455,6 +455,8 @@ with the per-pair select registers and the per-lane lambda registers. The
 four-state check was run on the RTL only. The scan shift simulation
 (``tests/run_scan_shift.sh``) shifted all eight chains of the routed R06, R08,
 R10, R12, R13, R14 and R15 databases with both clocks at 40 ns and passed.
+Trial T12b, the last ECO round on B16's databases and not a clean checkout,
+passed the gate-level check and the scan shift on its own final netlist.
 
 Coverage and mutants
 --------------------
