@@ -6,7 +6,9 @@ hold +0.002 ns at ``A_DIN[46]`` of the mode memory at the fast corner. These
 trials ran the ECO of the current flow on the routed database of B16, a clean
 build of R15's flow whose routes extract to R15's figures
 (``b16_estimates.rst``). The flow's stages are deterministic at a fixed thread
-count, so a clean run of the same flow repeats these databases.
+count, so a clean run of the same flow repeats these databases: R16's
+placement database, from a clean checkout of 6ac3dd4, equalled B16's bit for
+bit (MD5), and the flow has not changed ahead of the ECO since.
 
 T11: setup aim and weak drivers
 -------------------------------
