@@ -100,7 +100,8 @@ Ports
 
 The AXI4-Lite port has no ``awprot`` or ``arprot``. Fields of the coefficient
 and reconstructed streams other than ``valid`` hold their last value between
-beats, and the testbench checks that they do.
+beats, except that they can change once, without a beat, at the ``clk`` edge
+at which ``clk``'s domain enters reset.
 
 Pixel input stream
 ------------------
@@ -227,7 +228,7 @@ Framing and descriptor errors
    * - Context not enabled in its working copy, width 0, ``mb_x`` not below the width, base plus width above 768, ``qp`` above 51, ``avail_left`` or ``avail_topleft`` with ``mb_x`` 0, or ``avail_topright`` with ``mb_x`` equal to the width minus one
      - The macroblock is dropped after its 64 pixel beats. ``CONFIG_ERRORS`` counts one. A dropped macroblock takes no place in a pair
    * - A dropped candidate for B of another context
-     - The window stays open and the next macroblock is the candidate
+     - The window stays open and the next macroblock is the candidate. Its ``single`` has no effect, so A waits for the next macroblock
    * - A dependent candidate that then has a descriptor error or a framing error
      - A's pair is already closed, because a candidate with A's ``context`` closes it whatever its descriptor holds. The candidate is dropped after its beats, and the next macroblock opens the next pair. A descriptor beat with ``pix_in_last`` is not a candidate and closes no pair
    * - A framing error in a macroblock that also has a descriptor error
@@ -260,11 +261,11 @@ words. Bits not listed read 0 and ignore writes.
    * - 0x004
      - ``CONTROL``
      - RW
-     - Bit 0 ``run``: writing 1 starts the core, writing 0 stops it. Reads give the core's state. Bit 1 ``clear``: writing 1 clears ``STATUS`` and the three counters once. Reads 0
+     - Bit 0 ``run``: writing 1 starts the core, writing 0 stops it. Reads give the core's state. A stop closes the pixel port only. Pairs that are complete run to their end. Bit 1 ``clear``: writing 1 clears ``STATUS`` and the three counters once. Reads 0
    * - 0x008
      - ``STATUS``
      - RO
-     - Bit 0 ``busy``: a pair is running or filling. Bit 1 ``framing_error`` and bit 2 ``config_error``: sticky, set with their counters
+     - Bit 0 ``busy``: a pair is running or filling. It falls at the end of the last pair's slot 31, 8 cycles before that pair's last reconstructed row leaves. Bit 1 ``framing_error`` and bit 2 ``config_error``: sticky, set with their counters
    * - 0x00C
      - ``MB_COUNT``
      - RO
@@ -280,7 +281,7 @@ words. Bits not listed read 0 and ignore writes.
    * - 0x100 + 4c
      - ``CONTEXT[c]``, c = 0-15
      - RW
-     - Bits 9:0 ``base`` column, bits 23:16 ``width`` in macroblocks, bit 31 ``enable``
+     - Bits 9:0 ``base`` column, bits 23:16 ``width`` in macroblocks, bit 31 ``enable``. Contexts in use at the same time must have disjoint column ranges, ``base`` to ``base + width - 1``
 
 Reads and writes of other addresses are answered with SLVERR. A write to a
 read-only register is ignored and answered with SLVERR. ``wstrb`` selects the
@@ -292,7 +293,8 @@ AXI4-Lite timing
 
 A transfer is taken in the cycle of its address handshake. The slave takes a
 write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1 and no response
-is outstanding. It then raises ``s_axi_awready`` and
+is outstanding. A response is outstanding up to and including the edge of its
+handshake. It then raises ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle. A write taken at ``axi_clk`` edge
 ``E`` raises ``s_axi_bvalid`` at edge ``E + 2``, which holds until
 ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is 1
@@ -320,9 +322,14 @@ Commands to the core
 ~~~~~~~~~~~~~~~~~~~~
 
 A write to ``CONTROL`` reaches the core as a single-cycle command on ``clk``
-in the second ``clk`` cycle after the write is taken. It acts exactly once. A
-``clear`` in the same cycle as a counter event leaves the counter at 0 and the
-sticky bit clear: the clear wins. ``STATUS`` and the counters are ``clk``
+in the second ``clk`` cycle after the write is taken. It acts exactly once.
+``pix_in_ready`` follows a ``run`` or stop command from the second ``clk`` edge
+after the command acts. The event of ``MB_COUNT`` is the edge that puts the
+macroblock's last reconstructed row on the port. The event of
+``FRAMING_ERRORS`` and ``CONFIG_ERRORS`` is the edge that accepts the beat at
+which the error shows, which is pixel beat 63 for a descriptor error or a
+missing ``pix_in_last``. A ``clear`` that acts at the edge of a counter event
+wins, and leaves the counter at 0 and the sticky bit clear. ``STATUS`` and the counters are ``clk``
 registers read over AXI. They read 0 while ``clk``'s domain is in reset.
 
 Working copies of contexts
@@ -332,9 +339,10 @@ The core never reads ``CONTEXT[c]`` directly. It keeps a copy on ``clk`` and
 loads it from ``CONTEXT[c]`` at the ``clk`` edge after the one that accepts a
 descriptor of context ``c`` with ``first`` set. A write to ``CONTEXT[c]`` in
 the middle of a frame therefore takes effect at the context's next ``first``
-descriptor. A write taken at the edge that accepts the descriptor, or earlier,
-gives the copy the new value. A write taken at the loading edge leaves the copy
-with the value from before the write. If ``axi_clk``'s domain is in reset at
+descriptor. A write changes its register at its address handshake, edge
+``E + 1``. A write whose handshake is at the edge that accepts the descriptor,
+or earlier, gives the copy the new value. One whose handshake is at the loading
+edge leaves the copy with the old value. If ``axi_clk``'s domain is in reset at
 the loading edge, or left it less than two ``clk`` cycles before, the copy is
 loaded as disabled, and the macroblock is a descriptor error.
 
@@ -367,7 +375,7 @@ table, "during the reset" means while the domain is in reset.
      - No effect
    * - Registers on ``axi_clk``
      - Kept. The AXI port takes no transfer while ``core_reset_seen`` is 1, and a write or read taken just before is answered SLVERR as given under AXI4-Lite timing
-     - ``CONTEXT`` registers reset to 0. ``CONTROL.run`` still reads the core's state, which is unchanged. An AXI transfer is not taken during the reset. Writes already taken and not yet answered are lost with their response
+     - ``CONTEXT`` registers reset to 0. ``CONTROL.run`` still reads the core's state, which is unchanged. An AXI transfer is not taken during the reset. A write whose handshake came before the domain entered reset loses only its response: a ``CONTROL`` command still acts
    * - SRAM contents
      - Kept, but no later read uses a word written before the reset unless a new frame has written it
      - Kept
@@ -390,7 +398,7 @@ Conflicts on one resource
    * - Neighbor read and write of one SRAM word
      - Cannot occur. Reads and writes use fixed cycles of each slot, and a word is always written at least 6 cycles before its first read (see :doc:`specification`, Neighbor memory schedule). A simulation assertion checks it
    * - AXI write of ``CONTEXT[c]`` and the core loading its copy
-     - The copy is loaded one ``clk`` edge after its ``first`` descriptor is accepted. A write taken at the loading edge gives the copy the old value, one taken at the accepting edge or earlier the new value
+     - The copy is loaded one ``clk`` edge after its ``first`` descriptor is accepted. A write whose handshake is at the loading edge gives the copy the old value, one whose handshake is at the accepting edge or earlier the new value
    * - AXI read and write of one register in one cycle
      - The read returns the old value
    * - ``clear`` and a counter event in one cycle

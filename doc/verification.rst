@@ -409,11 +409,11 @@ In ``context_write``, the garbage written to ``CONTEXT[1]`` in mid-frame has
 ``enable`` inverted and stays in the register until context 1's next frame.
 The testbench holds the next ``first`` descriptor of context 0 until it can be
 accepted at the ``clk`` edge between two ``axi_clk`` edges, and a garbage
-write to ``CONTEXT[0]`` is taken at the next ``axi_clk`` edge, which is the
-loading edge. The copy must keep the old value, so context 0's frame runs as
+write to ``CONTEXT[0]`` has its address handshake at the next ``axi_clk``
+edge, which is the loading edge. The copy must keep the old value, so context 0's frame runs as
 its vectors give. The register is then restored. The ``first`` descriptor of
 context 1 is accepted at an ``axi_clk`` edge, and the write that restores
-``CONTEXT[1]`` is taken at that same edge. The copy must get the new value,
+``CONTEXT[1]`` has its address handshake at that same edge. The copy must get the new value,
 or context 1's frame is dropped. A copy that is loaded at the accepting edge
 fails the second check, and one that is loaded after the loading edge fails
 the first.
