@@ -82,3 +82,19 @@ set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set resets [get_ports {rst_n axi_rst_n}]
 set_max_delay 3.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# Clear paths
+# Time the paths through clear pins, so that a reset of one domain reaches the other clock's
+# registers as a timed path like any other between the two clocks. OpenSTA leaves them out unless
+# this variable is set.
+set ::sta_preset_clear_arcs_enabled 1
+
+# A synchronized reset clears its own clock's registers at the edge that these paths end on, and
+# a register without a clear may hold any value once the reset ends, as after power-up. Cut the
+# paths from each reset through a clear pin and a register output to its own clock's registers.
+# The four-state simulation starts every register without a clear unknown and checks that no
+# control output is unknown after reset.
+set clear_pins [get_pins -hierarchical */RESET_B]
+set register_outputs [get_pins -hierarchical */Q]
+set_false_path -from [get_cells {u_rst_sync_core.second_stage*}] -through $clear_pins -through $register_outputs -to [get_clocks clk]
+set_false_path -from [get_cells {u_rst_sync_axi.second_stage*}] -through $clear_pins -through $register_outputs -to [get_clocks axi_clk]

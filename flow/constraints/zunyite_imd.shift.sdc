@@ -14,8 +14,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# The tester sets scan_en and test_mode before the first shift edge and holds them while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode stays 1 for the whole test. scan_en is left free and timed below, since it changes
+# between the last shift edge and the capture edge.
 set_case_analysis 1 [get_ports test_mode]
 
 # Resets
@@ -45,6 +45,14 @@ set_input_delay {*}$config -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$config -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$config -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$config -min 0.0 [get_ports {scan_out[7]}]
+
+# Scan enable
+# The tester changes scan_en a whole shift period ahead of the next edge, after the same quarter
+# period outside as the chains. It reaches every scan flop and clock gate of both clocks.
+set_input_delay {*}$core -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set_input_delay {*}$config -max 10.0 [get_ports scan_en] -add_delay
+set_input_delay {*}$config -min 0.0 [get_ports scan_en] -add_delay
 
 # Functional ports
 # Nothing strobes the functional ports while shifting. They keep the scan budget so that every

@@ -61,6 +61,10 @@ set header [list \
     "# Each port budget names the register clock pin that it is measured from (-reference_pin)." \
     "# Times are in [sta::unit_scale_abbrev_suffix time], capacitances in [sta::unit_scale_abbrev_suffix capacitance]." \
     ""]
+if {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} {
+    lappend header "# Paths through clear and preset pins are timed (OpenSTA variable)." \
+        "set ::sta_preset_clear_arcs_enabled 1" ""
+}
 set stream [open $sdc.tmp w]
 puts -nonewline $stream "[join $header \n]$text"
 close $stream

@@ -235,6 +235,32 @@ foreach register $registers {
         set nets $next
     }
     if {[llength $buffers]} { remove_buffers {*}$buffers }
+
+    # Move a load that global placement left outside the channels, such as the inverter for the
+    # other half of the selects, to the middle of the channel cells that it drives
+    foreach iterm [[$output getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || $inst eq $register} continue
+        set box [$iterm getBBox]
+        if {[llength [nearest_strip $geometry [micron [$box xCenter]] [micron [$box yCenter]]]]} continue
+        set found {}
+        foreach driven [$inst getITerms] {
+            if {![$driven isOutputSignal] || [$driven getNet] eq "NULL"} continue
+            foreach load [[$driven getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_box [$load getBBox]
+                set x [micron [$load_box xCenter]]
+                lappend found [list $x [nearest_strip $geometry $x [micron [$load_box yCenter]]]]
+            }
+        }
+        set names [lsort -unique [lmap load $found { lindex $load 1 0 }]]
+        if {[llength $names] != 1 || [lindex $names 0] eq ""} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap load $found { lindex $load 0 }]] / [llength $found]}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round([lindex $found 0 1 2] * $dbu)}]
+        [$block findGroup neighbor_[lindex $names 0]] addInst $inst
+        puts "place: [$inst getName] on [$register getName] moved to channel [lindex $names 0] at x $x"
+    }
+
     set strips [dict create]
     foreach iterm [[$output getNet] getITerms] {
         if {![$iterm isInputSignal] || [$iterm getInst] eq $register} continue

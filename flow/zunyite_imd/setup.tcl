@@ -13,10 +13,10 @@ set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$b
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-# The cells are timed with the Liberty that sign-off reads, the OpenROAD flow's copy of the kit's
-# views (revision 0.1.3). R10 was timed with the kit's revision 0.1.4, one cause of its estimates
-# running 0.59 ns optimistic.
-set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The cells are timed with the kit's own Liberty views (revision 0.1.4), the views that sign-off
+# names for each corner. Their input pins carry a capacitance range, and the timer loads the upper
+# end for setup and the lower end for hold.
+set cell_lib_dir $kit/sg13g2_stdcell/lib
 set cell_lib(typ) $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_lib(slow) $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
