@@ -191,15 +191,21 @@ module zunyite_imd_fourstate_tb;
     taking = pix_in_valid && pix_in_ready === 1'b1;
   end
 
-  // count the output rows
+  // Count the output rows and check that none carries an unknown field
   integer coef_rows = 0;
   integer recon_rows = 0;
 
   always @(posedge clk) begin
-    if (coef_out_valid === 1'b1)
+    if (coef_out_valid === 1'b1) begin
       coef_rows = coef_rows + 1;
-    if (recon_out_valid === 1'b1)
+      if (^{coef_out_data, coef_out_mode, coef_out_coded, coef_out_context, coef_out_block, coef_out_row} === 1'bx)
+        fail("unknown field on a coefficient row");
+    end
+    if (recon_out_valid === 1'b1) begin
       recon_rows = recon_rows + 1;
+      if (^{recon_out_data, recon_out_context, recon_out_block, recon_out_row} === 1'bx)
+        fail("unknown field on a reconstructed row");
+    end
   end
 
   // AXI4-Lite master, driven in the second clk cycle of each axi_clk cycle
