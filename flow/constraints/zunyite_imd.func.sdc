@@ -93,7 +93,7 @@ set ::sta_preset_clear_arcs_enabled 1
 # a register without a clear may hold any value once the reset ends, as after power-up. Cut the
 # paths from each reset through a clear pin and a register output to its own clock's registers.
 # The four-state simulation starts every register without a clear unknown and checks that no
-# control output is unknown after reset.
+# control output, and no field of an output row, is unknown after reset.
 set clear_pins [get_pins -hierarchical */RESET_B]
 set register_outputs [get_pins -hierarchical */Q]
 set_false_path -from [get_cells {u_rst_sync_core.second_stage*}] -through $clear_pins -through $register_outputs -to [get_clocks clk]
