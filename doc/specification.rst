@@ -532,7 +532,12 @@ flops have no asynchronous clear, so a reset is synchronized on assertion as
 well as on release. Every register's clear pin is then driven from a flop of
 its own domain, and a clear is a timed path: recovery and removal at the clear
 pins, and clear to output into the other domain, like any other path between
-the two clocks. An asynchronous assertion would instead clear ``axi_clk``
+the two clocks. OpenSTA times a path through a clear pin only with
+``sta_preset_clear_arcs_enabled`` set, so the functional constraints set it.
+They cut the paths from a reset through a clear pin into its own clock's
+registers, which that reset clears at the same edge or which may hold any
+value after a reset, as after power-up. The four-state simulation checks the
+second case. An asynchronous assertion would instead clear ``axi_clk``
 registers at an arbitrary point of a ``clk`` cycle, and a ``clk`` register
 that samples one of them, such as the command register, could go metastable.
 
@@ -554,9 +559,12 @@ between them within 0.10 ns either way. The functional constraints add that
 skew to the uncertainty of every path between the two clocks, in both
 directions: 0.35 ns for setup and 0.15 ns for hold.
 
-The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 25 MHz; the chip bypasses its
-divider in test mode, so ``axi_clk`` comes at the same rate. Every flop is a
+The modes are ``func`` and ``shift``. In ``shift`` ``test_mode`` is 1 and
+both clocks run at 25 MHz. The chip bypasses its divider in test mode, so
+``axi_clk`` comes at the same rate. ``scan_en`` changes between the last shift
+edge and the capture edge, so shift mode times it from its port to every scan
+flop and clock gate against the 40 ns period, with a quarter of the period
+outside the block. Every flop is a
 scan flop in one of eight chains. Chains 0-6 are on ``clk`` and chain 7 on
 ``axi_clk``, and no chain ends on a synchronizer's first stage. Clock gates
 are sg13g2_slgcp_1 behind ``clock_gate``, with the test enable on
@@ -928,9 +936,11 @@ select output drove that wire for 0.61 ns on the worst bank 5 read.
 Wire estimates and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow times with the Liberty views that sign-off reads, which are the
-OpenROAD flow's copy of the kit's cells (revision 0.1.3). The kit's own
-revision 0.1.4 put the worst paths of R10 up to 0.29 ns slower.
+The flow and sign-off time the standard cells with the kit's own Liberty
+views, revision 0.1.4. Their input pins have a capacitance range, whose upper
+end the timer takes for setup and whose lower end it takes for hold. The
+OpenROAD flow's copy of the views, revision 0.1.3, has the same delay tables
+but one capacitance per pin, on average about 10% below that upper end.
 
 Placement and clock-tree estimates use per-layer resistance and capacitance
 fitted to the extraction of R10's routed block (24,662 signal nets). The
