@@ -122,7 +122,8 @@ would otherwise be added to every arc.
 
 Shift mode is not modeled. To time the scan chains you read the block's
 netlist (``final.v``) and parasitics (``zunyite_imd.spef``) in place of the
-model, with the kit's standard-cell and SRAM Liberty views, and time the
+model, with the kit's standard-cell Liberty views (revision 0.1.4) and its
+SRAM views, and time the
 chains flat at the chip under the shift constraints of the corner
 (``zunyite_imd.shift.slow.sdc`` and so on). The netlist, the SPEF and the
 constraints are among the hand-off views. The SPEF is the one extraction and
@@ -142,8 +143,11 @@ project's constraints of the mode (``flow/constraints/``) with the clock tree
 built. They hold the clocks and their uncertainty, including the uncertainty
 between ``clk`` and ``axi_clk``, the derating, the case analysis, the ports'
 driving cell and load, the port budgets, the reset exceptions and the
-propagated clocks. The reasons for each budget and exception are given as
-comments in the project's constraints.
+propagated clocks. The functional files also set OpenSTA's
+``sta_preset_clear_arcs_enabled``, without which OpenSTA times no path through
+a clear pin. Another timer needs its own setting for these paths. The reasons
+for each budget and exception are given as comments in the project's
+constraints.
 
 Each port budget is measured from a named register clock pin
 (``-reference_pin``), so the chip's clock tree is not assumed. That pin is the

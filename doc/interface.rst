@@ -293,15 +293,15 @@ AXI4-Lite timing
 
 A transfer is taken in the cycle of its address handshake. The slave takes a
 write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1 and no response
-is outstanding. A response is outstanding up to and including the edge of its
-handshake. It then raises ``s_axi_awready`` and
+is outstanding. It then raises ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle. A write taken at ``axi_clk`` edge
 ``E`` raises ``s_axi_bvalid`` at edge ``E + 2``, which holds until
 ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is 1
 and no read data is outstanding. ``s_axi_arready`` is 1 for one cycle and
 ``s_axi_rvalid`` rises at the next edge, ``E + 1``, until ``s_axi_rready``.
-The read data is captured at that edge. Read and
-write channels are independent. A read taken in the same cycle as a write to
+The read data is captured at that edge. A write response or read data is
+outstanding up to and including the edge of its handshake. Read and write
+channels are independent. A read taken in the same cycle as a write to
 the same register returns the value from before the write.
 
 The register file keeps the state of ``clk``'s domain reset, sampled at every
