@@ -34,6 +34,63 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Remove the chains of buffers that repair strings on paths short of the setup margin
+# Repair sometimes threads a short side branch through a row of sg13g2_buf_1 cells of fanout one.
+# In R18 the route stage and the first round left 13 of them in series within 25 um, between an
+# XOR of lane 4's cost adder and its load, 1.3 ns of delay on an endpoint 0.05 ns short. Each
+# chain whose driver and load lie within the reach is removed, so that the net that fed it reaches
+# the load directly, and its wire is routed again.
+proc remove_buffer_chains {margin min_length reach} {
+    set chains [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 10 \
+                          -unique_paths_to_endpoint -slack_max $margin -sort_by_slack] {
+        set run {}
+        foreach pin [concat [[$path_end path] pins] [list {}]] {
+            set inst {}
+            if {$pin ne {} && [get_property $pin direction] eq "output"} {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL"} continue
+                set inst [$iterm getInst]
+                set loads [lmap load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+                if {![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+                    || [llength $loads] != 1} { set inst {} }
+            } elseif {$pin ne {}} {
+                continue
+            }
+            if {$inst ne {}} {
+                lappend run $inst
+                continue
+            }
+            if {[llength $run] >= $min_length} { dict set chains [[lindex $run 0] getName] $run }
+            set run {}
+        }
+    }
+    set names {}
+    set feeds {}
+    dict for {first chain} $chains {
+        set feed [[[lindex $chain 0] findITerm A] getNet]
+        set driver [lindex [lmap iterm [$feed getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
+        set output [[lindex $chain end] findITerm X]
+        set load [lindex [lmap iterm [[$output getNet] getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }] 0]
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x0 y0
+        lassign [$load getLocation] x1 y1
+        if {[micron [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > $reach} continue
+        foreach inst $chain { lappend names [$inst getName] }
+        lappend feeds $feed
+        foreach net [concat [list $feed] [lmap inst $chain { [$inst findITerm X] getNet }]] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    if {[llength $names]} { remove_buffers {*}$names }
+    puts "eco: [llength $names] buffers removed from [llength $feeds] chains of $min_length or more within $reach um"
+}
+
+# Remove the chains ahead of incremental global routing, which stops on a net that loses a buffer
+# while it runs (GRT-0703)
+remove_buffer_chains $eco_setup_margin $eco_chain_length $eco_chain_reach
+
 # Repair slew, capacitance, setup and hold on the extracted wires
 remove_fillers
 global_route -start_incremental

@@ -149,9 +149,15 @@ set eco_hold_cell sg13g2_dlygate4sd3_1
 set eco_hold_setup_room 1.5
 set eco_slew_margin 20
 # A driver on a missing path with more slew than this at slow gets a buffer beside it (see the ECO)
-set eco_weak_slew 1.0
+# In R18 two sg13g2_o21ai_1 cells of lane 4's cost adder drove 0.72 ns and 0.58 ns of slew on the
+# worst endpoint once its buffer chain was gone.
+set eco_weak_slew 0.5
 set eco_weak_buffer sg13g2_buf_4
 set eco_cap_margin 20
+# Runs of fanout-one repair buffers at least this long, whose driver and load lie within the
+# reach, are removed from short paths (see the ECO)
+set eco_chain_length 3
+set eco_chain_reach 50.0
 
 # Finishing
 set supply_volts 1.2

@@ -91,9 +91,9 @@ macros. Standard cells are timed with the Liberty views that sign-off reads.
 
 ## Tools
 
-The project needs the IHP SG13G2 kit (`PDK_ROOT`), the OpenROAD flow's
-platform files for the kit (`FLOW_HOME`, for the Liberty views that sign-off
-reads and the extraction rules), Yosys with `read_slang`, OpenROAD,
+The project needs the IHP SG13G2 kit (`PDK_ROOT`), whose own Liberty views
+time the standard cells, the OpenROAD flow's platform files for the kit
+(`FLOW_HOME`, for the extraction rules), Yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3, and
 `signoff`, the sign-off command, which judges every result. Only a `signoff`
 verdict of SIGNOFF PASS counts as signed off.
