@@ -424,9 +424,14 @@ Four-state check
 The testbench runs on Verilator, which has no unknown values. A short Icarus
 Verilog simulation (``tests/fourstate/``) therefore checks that no control
 output (``pix_in_ready``, both ``valid`` outputs and the AXI ready, valid and
-response outputs) is ever X or Z once the resets have acted. It configures two
-contexts, starts the core and sends four macroblocks in three pairs with a
-framing error between them, and then reads the counters back.
+response outputs) is ever X or Z once the resets have acted, and that no field
+of a coefficient or reconstructed row is X or Z while its ``valid`` is 1. It
+configures two contexts, starts the core and sends four macroblocks in three
+pairs with a framing error between them, and then reads the counters back.
+Every register without a reset starts unknown, so the run also shows that no
+output depends on the value such a register holds when a reset ends. The
+functional constraints rest their cut of the clear paths inside one clock on
+this.
 
 ::
 
@@ -442,7 +447,9 @@ another set of RTL files. The SRAM macros always take the kit's functional
 models. The last line is ``fourstate: 1 passed, 0 failed`` when the check
 passes. To see the check fail, remove the reset of ``run_q`` in ``axi_regs``
 from a copy of the RTL in ``build/`` and pass the copy with ``--rtl``.
-``pix_in_ready`` is then unknown from the release of ``rst_n`` on.
+``pix_in_ready`` is then unknown from the release of ``rst_n`` on. A copy of
+``coef_out`` whose block fields are never loaded fails the row check on all
+256 coefficient rows.
 
 Netlists
 --------

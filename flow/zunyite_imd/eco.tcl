@@ -87,6 +87,72 @@ proc remove_buffer_chains {margin min_length reach} {
     puts "eco: [llength $names] buffers removed from [llength $feeds] chains of $min_length or more within $reach um"
 }
 
+# Clock port registers behind a clock gate from higher up their gated tree when the extracted tree
+# clocks them late
+# The placement stage does not pick the scan chains' ends, and the clock tree stage moves only free
+# registers on port paths. In R18 the head of chain 6 and the tail of chain 5 were context memory
+# data registers behind u_gate_ctx_din, clocked 0.645 ns after the mean, past sign-off's 0.5 ns
+# window for port registers. Each such register moves to the first net up its gated tree whose
+# driver is no more than the window less 0.1 ns after the mean, and both nets' wires are routed
+# again.
+proc retap_late_port_registers {ports window fanout_limit} {
+    set flops {}
+    foreach inst [find_flops] {
+        if {[port_source [$inst findITerm CLK]] eq "clk"} { lappend flops $inst }
+    }
+    set total 0.0
+    foreach inst $flops { set total [expr {$total + [pin_arrival [$inst findITerm CLK]]}] }
+    set mean [expr {$total / [llength $flops]}]
+    set moved 0
+    foreach inst [port_cone [ports_matching $ports]] {
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        set arrival [pin_arrival $clock]
+        if {[port_source $clock] ne "clk" || $arrival - $mean <= $window} continue
+        set old_net [$clock getNet]
+        set target ""
+        set gated 0
+        set net $old_net
+        for {set depth 0} {$depth < 16} {incr depth} {
+            set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+            if {$driver eq ""} break
+            set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+            if {$target eq "" && $net ne $old_net && $loads < $fanout_limit && [pin_arrival $driver] - $mean <= $window - 0.1} {
+                set target $net
+            }
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {gcp} $master]} { set gated 1 }
+            if {$gated || ![regexp {^sg13g2_buf} $master]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {!$gated} continue
+        if {$target eq ""} {
+            puts [format "eco: port register %s clocked %.3f ns after the mean, no earlier net of its gated tree" \
+                [$inst getName] [expr {$arrival - $mean}]]
+            continue
+        }
+        foreach net [list $old_net $target] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        $clock disconnect
+        $clock connect $target
+        puts [format "eco: port register %s clocked %.3f ns after the mean, moved from %s to %s" \
+            [$inst getName] [expr {$arrival - $mean}] [$old_net getName] [$target getName]]
+        incr moved
+    }
+    puts [format "eco: %d port registers behind clock gates moved up their tree, mean clock %.3f ns" $moved $mean]
+}
+
+# Slow-corner arrival at a database pin
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+if {!$eco_last_round} {
+    retap_late_port_registers $eco_port_registers $port_clock_window 8
+}
+
 # Remove the chains ahead of incremental global routing, which stops on a net that loses a buffer
 # while it runs (GRT-0703)
 remove_buffer_chains $eco_setup_margin $eco_chain_length $eco_chain_reach
