@@ -400,3 +400,43 @@ run used, and the flow's commit where it matters.
      - 0
      - 829,384
      - t12_last_eco_round.rst
+   * - T13 (trial)
+     - working tree after 4944107, cell Liberty 0.1.4
+     - clock tree, stopped
+     - -0.130
+     - 
+     - +0.040
+     - 
+     - 
+     - 
+     - r20_closure.rst
+   * - R18 clean checkout
+     - b3e15ab
+     - whole sign-off (FAIL: slack, clocks), own checks
+     - -0.053
+     - -0.145
+     - +0.041
+     - 0
+     - 0
+     - 
+     - r20_closure.rst
+   * - T14 (trial)
+     - working tree after b3e15ab, R18's first ECO round
+     - second ECO round
+     - +0.012
+     - 0
+     - +0.039
+     - 0
+     - 
+     - 
+     - r20_closure.rst
+   * - T15 (trial)
+     - working tree after b3e15ab, R18's first ECO round
+     - second ECO round
+     - +0.131
+     - 0
+     - +0.039
+     - 0
+     - 
+     - 
+     - r20_closure.rst

@@ -87,15 +87,16 @@ proc remove_buffer_chains {margin min_length reach} {
     puts "eco: [llength $names] buffers removed from [llength $feeds] chains of $min_length or more within $reach um"
 }
 
-# Clock port registers behind a clock gate from higher up their gated tree when the extracted tree
-# clocks them late
-# The placement stage does not pick the scan chains' ends, and the clock tree stage moves only free
-# registers on port paths. In R18 the head of chain 6 and the tail of chain 5 were context memory
-# data registers behind u_gate_ctx_din, clocked 0.645 ns after the mean, past sign-off's 0.5 ns
-# window for port registers. Each such register moves to the first net up its gated tree whose
-# driver is no more than the window less 0.1 ns after the mean, and both nets' wires are routed
-# again.
-proc retap_late_port_registers {ports window fanout_limit} {
+# Clock port registers behind a clock gate from an earlier net of their gated tree when the
+# extracted tree clocks them late
+# The clock tree stage moves only free registers on port paths, and placement decides which
+# registers end the scan chains. In R18 the head of chain 6 and the tail of chain 5 were context
+# memory data registers behind u_gate_ctx_din, clocked 0.645 ns after the mean, past sign-off's
+# 0.5 ns window for port registers. Each such register moves to the nearest net of its gated tree
+# whose driver is no later than the given lateness after the mean, and both nets are routed again.
+# A net three levels up, moved to in R20, ran over the context memory and left nine shorts
+# with its Metal5 straps, so the nearest net is taken rather than the earliest.
+proc retap_late_port_registers {ports window lateness fanout_limit} {
     set flops {}
     foreach inst [find_flops] {
         if {[port_source [$inst findITerm CLK]] eq "clk"} { lappend flops $inst }
@@ -109,23 +110,44 @@ proc retap_late_port_registers {ports window fanout_limit} {
         set clock [$inst findITerm CLK]
         set arrival [pin_arrival $clock]
         if {[port_source $clock] ne "clk" || $arrival - $mean <= $window} continue
+
+        # Walk up to the clock gate, then collect the gated tree below it
         set old_net [$clock getNet]
-        set target ""
-        set gated 0
         set net $old_net
+        set root ""
         for {set depth 0} {$depth < 16} {incr depth} {
-            set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+            set driver [net_driver $net]
             if {$driver eq ""} break
-            set loads [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
-            if {$target eq "" && $net ne $old_net && $loads < $fanout_limit && [pin_arrival $driver] - $mean <= $window - 0.1} {
-                set target $net
-            }
             set master [[[$driver getInst] getMaster] getName]
-            if {[regexp {gcp} $master]} { set gated 1 }
-            if {$gated || ![regexp {^sg13g2_buf} $master]} break
+            if {[regexp {gcp} $master]} { set root $net; break }
+            if {![regexp {^sg13g2_buf} $master]} break
             set net [[[$driver getInst] findITerm A] getNet]
         }
-        if {!$gated} continue
+        if {$root eq ""} continue
+        lassign [$inst getLocation] x y
+        set target ""
+        set distance Inf
+        set nets [list $root]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+                if {$net ne $old_net && [llength $loads] < $fanout_limit
+                    && [pin_arrival [net_driver $net]] - $mean <= $lateness} {
+                    foreach iterm [concat $loads [list [net_driver $net]]] {
+                        lassign [[$iterm getInst] getLocation] pin_x pin_y
+                        set reach [micron [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+                        if {$reach < $distance} { set distance $reach; set target $net }
+                    }
+                }
+                foreach iterm $loads {
+                    if {[regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+                        lappend next [[[$iterm getInst] findITerm X] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
         if {$target eq ""} {
             puts [format "eco: port register %s clocked %.3f ns after the mean, no earlier net of its gated tree" \
                 [$inst getName] [expr {$arrival - $mean}]]
@@ -137,11 +159,16 @@ proc retap_late_port_registers {ports window fanout_limit} {
         }
         $clock disconnect
         $clock connect $target
-        puts [format "eco: port register %s clocked %.3f ns after the mean, moved from %s to %s" \
-            [$inst getName] [expr {$arrival - $mean}] [$old_net getName] [$target getName]]
+        puts [format "eco: port register %s clocked %.3f ns after the mean, moved from %s to %s, %.1f um away" \
+            [$inst getName] [expr {$arrival - $mean}] [$old_net getName] [$target getName] $distance]
         incr moved
     }
-    puts [format "eco: %d port registers behind clock gates moved up their tree, mean clock %.3f ns" $moved $mean]
+    puts [format "eco: %d port registers behind clock gates moved, mean clock %.3f ns" $moved $mean]
+}
+
+# The output pin that drives a net, or an empty string
+proc net_driver {net} {
+    return [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
 }
 
 # Slow-corner arrival at a database pin
@@ -150,7 +177,7 @@ proc pin_arrival {iterm} {
 }
 
 if {!$eco_last_round} {
-    retap_late_port_registers $eco_port_registers $port_clock_window 8
+    retap_late_port_registers $eco_port_registers $port_clock_window $eco_port_lateness 8
 }
 
 # Remove the chains ahead of incremental global routing, which stops on a net that loses a buffer

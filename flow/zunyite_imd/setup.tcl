@@ -158,8 +158,10 @@ set eco_cap_margin 20
 # reach, are removed from short paths (see the ECO)
 set eco_chain_length 3
 set eco_chain_reach 50.0
-# Ports whose registers must stay within the port window of the mean clock (see the ECO)
+# Ports whose registers must stay within the port window of the mean clock, and the lateness
+# of the net that a late one behind a clock gate may move to (see the ECO)
 set eco_port_registers {pix_in_* coef_out_* recon_out_* scan_in* scan_out*}
+set eco_port_lateness 0.3
 
 # Finishing
 set supply_volts 1.2
