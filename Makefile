@@ -37,7 +37,7 @@ define openroad_stage
 endef
 
 .PHONY: all release synth floorplan place cts route eco eco2 eco3 finish views handoff-tables flow-ci check-floorplan \
-    check-routed check-handoff-sdc test flow-tests model-check function-check early-check fourstate scan-shift picture signoff \
+    check-routed check-handoff-sdc path-report test flow-tests model-check function-check early-check fourstate scan-shift picture signoff \
     clean FORCE
 all: finish
 
@@ -225,6 +225,14 @@ signoff: views
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	echo "signoff: own checks and sign-off done, status $$status"; \
 	exit $$status
+
+# scan_en in shift mode and the clear paths into the other clock, timed on the final block and its
+# extraction at each corner
+path-report: views
+	for corner in slow typ fast; do \
+	    CORNER=$$corner $(OPENROAD) flow/path_report.tcl 2>&1 | tee $(LOGS)/path_report.$$corner.log > /dev/null; \
+	done
+	grep -H "slack\|reaches\|Clear paths\|(MET)\|(VIOLATED)" $(BUILD)/reports/path_report.*.rpt
 
 # Hold the routed design to the floorplan and scan targets
 check-routed: $(BUILD)/final.odb

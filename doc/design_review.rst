@@ -110,7 +110,7 @@ Each has a directed test or a constraint, run on the design as it stands.
      - Serious
      - ``axi_rst_n`` falls alone just before a ``clk`` edge. The command register clears asynchronously inside the setup window of the ``clk`` flops that sample it, so they can go metastable, and no timing check sees it.
      - Both resets pass their synchronizer on assertion as well as release. Every clear pin is then driven from a flop of its domain, so recovery, removal and clear-to-output paths into the other domain are timed like any other path.
-     - Fixed. Every bench run models both synchronizers at the ports and fails if a domain enters reset other than at its own clock edge. Runs ``core_reset`` and ``axi_reset`` drop each reset alone in mid-traffic. In run R06 sign-off times the clear paths: recovery and removal pass at every corner, the worst recovery by 1.19 ns.
+     - Fixed. Every bench run models both synchronizers at the ports and fails if a domain enters reset other than at its own clock edge. Runs ``core_reset`` and ``axi_reset`` drop each reset alone in mid-traffic. Sign-off times recovery and removal at the clear pins, and the functional constraints set the timer's switch for paths through clear pins, so clear to output into the other clock is timed too. In R21 both pass at every corner: the worst clear path from ``axi_rst_n`` into ``clk`` by 0.790 ns of setup and 0.382 ns of hold, and from ``rst_n`` into ``axi_clk`` by 0.514 ns and 1.088 ns (``make path-report``).
    * - DR-17
      - Serious
      - ``rst_n`` is low and ``axi_rst_n`` high. A ``CONTROL`` write is taken and answered OKAY, but its command reaches a core held in reset and is lost.

@@ -14,7 +14,7 @@ The tables below list the block's pins by edge, as the abstract of the routed
 block has them. Bits of a bus are grouped where they are consecutive on one
 edge and one layer. Positions are pin centres in um from the block's
 lower-left corner, x along the north and south edges and y along the west and
-east edges. In R15 every signal pin is 0.30 um wide and reaches 1.00 um into
+east edges. In R21 every signal pin is 0.30 um wide and reaches 1.00 um into
 the block. The supply pins are described under Power.
 
 .. include:: generated/pins.rst
@@ -51,6 +51,14 @@ block at the scan shift rate of 25 MHz (40 ns). The block's shift constraints
 assume exactly that. A divided ``axi_clk`` in test mode would shift chain 7 at
 12.5 MHz while the constraints say 25 MHz.
 
+``scan_en`` drives the scan enable of all 4,860 scan flops and the test
+enable of all 120 clock gates. Change it at least one shift period ahead of
+the next clock edge, since the shift constraints time it against 40 ns with
+10 ns allowed outside the block, like the chains. In R21 it reaches the last
+of these pins 7.7 ns after the block's pin at the slow corner, so the shift
+mode's setup on it holds by 21.3 ns, and its hold by 0.25 ns at the fast
+corner (``make path-report``).
+
 Resets
 ------
 
@@ -75,7 +83,7 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS``, and the abstract has both on
-TopMetal1. In R15 each pin is 49 straps of 2.20 um that run the full height
+TopMetal1. In R21 each pin is 49 straps of 2.20 um that run the full height
 of the block at a pitch of 50.4 um, plus a short shape where each strap meets
 the north and south edges. Each ``VSS`` strap lies 25.2 um west of a ``VDD``
 strap. The abstract obstructs Metal1 to TopMetal1 over the whole block.
@@ -83,7 +91,7 @@ TopMetal2 is free for the chip's grid, which joins the straps from above.
 
 The product allows a static IR drop of 2.5% per rail, and the drop of the
 chip's grid adds to the block's own. The block's figures below come from
-sign-off's static analysis of run R15, at 21.2 mW of workload power, with the
+sign-off's static analysis of run R21, at 21.4 mW of workload power, with the
 supplies fed at the block's TopMetal1 straps. Your grid may take the rest, up
 to the straps.
 
@@ -92,15 +100,15 @@ to the straps.
 
    * - Rail
      - Allowed in total
-     - Block, R15 sign-off
+     - Block, R21 sign-off
      - Left for the chip's grid
    * - ``VDD``
      - 2.5%
-     - 0.083% (0.995 mV)
-     - 2.42%
+     - 0.101% (1.21 mV)
+     - 2.40%
    * - ``VSS``
      - 2.5%
-     - 0.057% (0.68 mV)
+     - 0.059% (0.713 mV)
      - 2.44%
 
 Timing
@@ -145,7 +153,9 @@ between ``clk`` and ``axi_clk``, the derating, the case analysis, the ports'
 driving cell and load, the port budgets, the reset exceptions and the
 propagated clocks. The functional files also set OpenSTA's
 ``sta_preset_clear_arcs_enabled``, without which OpenSTA times no path through
-a clear pin. Another timer needs its own setting for these paths. The reasons
+a clear pin. Another timer needs its own setting for these paths. The cut of
+the clear paths inside one clock names every clear pin and register output, so
+each functional file is about 1.6 MB. The reasons
 for each budget and exception are given as comments in the project's
 constraints.
 
@@ -170,7 +180,7 @@ Hand-off views
 ``make views`` writes the hand-off views into ``build/zunyite_imd/views/``,
 and runs the flow through ``make finish`` first where a stage is out of date.
 ``make handoff-tables`` writes the pin and macro tables above from the routed
-block's ``final.def`` and abstract, without running any stage. ``RUN=R15``
+block's ``final.def`` and abstract, without running any stage. ``RUN=R21``
 names the run in the tables' titles.
 
 .. list-table::
@@ -209,6 +219,6 @@ one.
 
 The GDS has filler cells in every row but no metal or active fill. Sign-off
 judges the kit's layer density rules only after fill, so they were not
-checked on the block (R15 and its release run print "density was not
+checked on the block (R21 and its release run print "density was not
 checked"): the chip's fill has to cover the block's area, and the chip's DRC
 judges density there.

@@ -677,12 +677,13 @@ to 728,220 um2, about 5% above the estimate, although the first synthesis has
      - 837,453 um2
      - R12, floorplan stage
    * - Standard-cell area after routing and the ECO
-     - 829,264 um2
-     - R15, sign-off
+     - 831,218 um2
+     - R21, sign-off
 
 At five lanes the block is therefore planned at about 51,000 instances and
 0.84 mm2 of standard cells, where the plan's 32,000 instances and 0.8 mm2
-were for nine lanes. R15's synthesis gives the same 47,351 cells as R12's.
+were for nine lanes. The synthesis of R15, and of R18 on the Liberty revision
+0.1.4, gives the same 47,351 cells as R12's.
 
 RTL freeze
 ~~~~~~~~~~
@@ -982,8 +983,9 @@ the changed nets were timed on wire-load models: in R14 the second round read
 
 Repair cannot rebuffer on extracted wires, so a cell that has no larger size
 keeps its long wire. After setup repair, every driver on a path that still
-misses the ECO's setup margin (0.02 ns) with more than 1.0 ns of slew at the
-slow corner gets an sg13g2_buf_4 beside it. In R14 a sg13g2_nand4_1, the
+misses the ECO's setup margin with more than 0.5 ns of slew at the slow corner
+gets an sg13g2_buf_4 beside it. The threshold was 1.0 ns until R18, whose
+lane 4 cost paths ran through two sg13g2_o21ai_1 cells at 0.72 ns and 0.58 ns. In R14 a sg13g2_nand4_1, the
 kit's only NAND4, drove 296 um of wire for 1.41 ns on the one failing path,
 where every other stage had less than 0.36 ns of slew. Trial T9 ran both
 rounds with these two changes on R14's routed database, and sign-off passed
@@ -996,6 +998,25 @@ with the same figures (runs/r15_closure.rst).
 Setup repair in the ECO aims at +0.12 ns, 0.02 ns past the 0.10 ns of setup
 margin that the block is closed to. R15 aimed at +0.02 ns and ended at
 +0.035 ns.
+
+Each round first removes every chain of three or more repair buffers of
+fanout one on a path short of the setup margin, where the chain's driver and
+load lie within 50 um, and routes the net that fed it again. Repair threads a
+short side branch through such a chain when it shields the branch's load from
+a path that is worse at the time. In R18 thirteen sg13g2_buf_1 cells in series
+within 25 um put 1.3 ns on lane 4's cost paths, which sign-off read at
+-0.052 ns.
+
+The first two rounds also move each register on a port path that sits behind
+a clock gate and is clocked more than 0.25 ns after the mean to the nearest
+net of its gated tree whose driver is no later than 0.3 ns after the mean.
+The earliest such net can run far: in R20 one three levels up crossed the
+context memory and left nine Metal5 shorts with its straps.
+The clock tree stage moves only the free registers on port paths, and
+placement decides which registers end the scan chains. In R18
+the head of chain 6 and the tail of chain 5 were context memory data registers
+behind ``u_gate_ctx_din``, clocked 0.645 ns after the mean against sign-off's
+0.5 ns window.
 
 A third and last round reads the second round's extraction. Where an
 endpoint there is short of the setup margin (+0.12 ns) it resizes cells and

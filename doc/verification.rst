@@ -456,12 +456,13 @@ Netlists
 
 Sign-off's gate-level check runs all twelve bench runs on the synthesized and
 on the final netlist, from three random starts and from all ones. In runs R06,
-R08, R10, R12, R13, R14 and R15 every run passed on both, so both fixed latencies (526
+R08, R10, R12, R13, R14, R15, R18 and R21 every run passed on both, so both fixed latencies (526
 and 18 cycles) and the throughput hold on the final netlist. R12 is the first
 with the per-pair select registers and the per-lane lambda registers. The
 four-state check was run on the RTL only. The scan shift simulation
 (``tests/run_scan_shift.sh``) shifted all eight chains of the routed R06, R08,
-R10, R12, R13, R14 and R15 databases with both clocks at 40 ns and passed.
+R10, R12, R13, R14, R15, R18 and R21 databases with both clocks at 40 ns and
+passed. R18 and R21 are timed on the cells' Liberty revision 0.1.4.
 Trial T12b, the last ECO round on B16's databases and not a clean checkout,
 passed the gate-level check and the scan shift on its own final netlist.
 

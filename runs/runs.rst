@@ -409,7 +409,7 @@ run used, and the flow's commit where it matters.
      - 
      - 
      - 
-     - r20_closure.rst
+     - r21_closure.rst
    * - R18 clean checkout
      - b3e15ab
      - whole sign-off (FAIL: slack, clocks), own checks
@@ -418,8 +418,8 @@ run used, and the flow's commit where it matters.
      - +0.041
      - 0
      - 0
-     - 
-     - r20_closure.rst
+     - 831,345
+     - r21_closure.rst
    * - T14 (trial)
      - working tree after b3e15ab, R18's first ECO round
      - second ECO round
@@ -429,7 +429,7 @@ run used, and the flow's commit where it matters.
      - 0
      - 
      - 
-     - r20_closure.rst
+     - r21_closure.rst
    * - T15 (trial)
      - working tree after b3e15ab, R18's first ECO round
      - second ECO round
@@ -439,4 +439,24 @@ run used, and the flow's commit where it matters.
      - 0
      - 
      - 
-     - r20_closure.rst
+     - r21_closure.rst
+   * - R20 on R18's routing
+     - 9ee2569
+     - stopped in the first ECO round (nine Metal5 shorts)
+     - 
+     - 
+     - 
+     - 0
+     - 9
+     - 
+     - r21_closure.rst
+   * - R21 on R18's routing
+     - 3098b23
+     - whole sign-off (PASS), own checks, release run
+     - +0.139
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 831,218
+     - r21_closure.rst

@@ -1,4 +1,4 @@
-R18 to R20 Sign-off on the kit's Liberty 0.1.4
+R18 to R21 Sign-off on the kit's Liberty 0.1.4
 ===============================================
 
 Three timing claims rested on less than they stated. The standard cells were
@@ -7,7 +7,7 @@ the kit itself carries revision 0.1.4, whose input pins have a capacitance
 range. ``scan_en`` was held by case analysis in both modes, so nothing timed it
 into the scan flops and clock gates. Paths through clear pins were not timed at
 all, since OpenSTA leaves them out unless ``sta_preset_clear_arcs_enabled`` is
-set. R18 is the first clean run with all three mended, and R20 repeats its
+set. R18 is the first clean run with all three mended, and R21 repeats its
 stages up to routing and closes the two misses that R18 left.
 
 Changes
@@ -124,15 +124,113 @@ Trials T14 and T15 ran the second ECO round on R18's first round:
 
 The chains must be removed before incremental global routing starts: removed
 while it ran, the router stopped with GRT-0703 on the net that lost the
-buffers. Trial T16 ran the first round with the port register step, which
-moved both registers to ``clknet_3_4_0_u_nbr_store.ctx_din_clk``, three
-levels up their gated tree; it was stopped during routing, since R20 repeats
-it.
+buffers.
 
-R20
+For the port registers, the ECO's first two rounds move a register on a port
+path that sits behind a clock gate, and that the extracted tree clocks more
+than 0.25 ns after the mean, to another net of its gated tree. R20, a run of
+9ee2569 on R18's stages up to routing, took the first net up the tree whose
+driver was no later than 0.15 ns after the mean, ``clknet_3_4_0``, three
+levels up. That net then ran over the context memory, and the router left
+nine shorts with the memory's Metal5 straps::
+
+   violation type: Short
+       srcs: net:clknet_3_4_0_u_nbr_store.ctx_din_clk net:VSS
+       bbox = (559.1400, 1122.8400) - (559.3400, 1124.4400) on Layer Metal5
+
+R20 was stopped in its first round. The step now takes the nearest net of the
+gated tree whose driver is no later than 0.3 ns after the mean: in R21 that
+was the clock gate's own drive net, 12 um and 28 um from the two registers.
+
+R21
 ---
 
-R20 is ``make signoff RECORD=--record`` from a clean checkout of 9ee2569 with
+R21 is ``make signoff RECORD=--record`` from a clean checkout of 3098b23 with
 8 threads. Its build folder held R18's SRAM release, netlist, floorplan,
 placement, clock tree and routing databases with their content stamps, whose
-inputs are unchanged from b3e15ab, so make started at the first ECO round.
+inputs are unchanged from b3e15ab, so make started at the first ECO round. It
+took 3,708 s from there: the ECO rounds 674, 617 and 404 s, finishing 151 s,
+then the views, the sign-off (DRC 1,468 s) and the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - R18 setup, ns
+     - R21 setup, ns
+     - R21 hold, ns
+   * - Extracted after detailed routing
+     - -0.441
+     - -0.441
+     - -0.236
+   * - Extracted after the first ECO round
+     - -0.052
+     - +0.115
+     - +0.034
+   * - Extracted after the second round
+     - -0.060
+     - +0.138
+     - +0.039
+   * - Sign-off
+     - -0.053
+     - +0.139
+     - +0.087, +0.072, +0.040 (slow, typical, fast)
+
+The first round moved ``ctx_din_q[42]`` and ``ctx_din_q[45]`` to the gate's
+drive net and buffered four weak drivers, among them both sg13g2_o21ai_1 cells
+of lane 4; no chain of repair buffers was left to remove in any round. The
+last round put one delay cell in front of ``lambda[2]``'s scan input.
+
+Sign-off ended SIGNOFF PASS with 28 checks passed
+(``runs/excerpts/r21_signoff.txt``)::
+
+   SIGNOFF PASS zunyite_imd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R18
+     - R21
+   * - Setup at slow, ns
+     - -0.053 (``cost[11]``)
+     - +0.139 (``residual[143]``)
+   * - Hold at slow, typical, fast, ns
+     - +0.088, +0.073, +0.041
+     - +0.087, +0.072, +0.040
+   * - Port registers of ``clk`` at slow, from the mean, ns
+     - 0.645 (``ctx_din_q[45]``, late)
+     - 0.415 (``ctx_din_q[45]``, early)
+   * - Clock slew at typical, ps
+     - 123.4
+     - 123.4
+   * - IR drop, VDD and VSS
+     - 0.101%
+     - 0.101%, 0.059%
+   * - Standard-cell area, um2
+     - 831,345
+     - 831,218
+
+The scan shift (eight chains, 4,860 flops), the four-state run, the routed
+floorplan check and the hand-off SDC check passed: the six written files gave
+the project constraints' worst slack at every mode, corner and check, within
+0.0000 ns (``runs/excerpts/r21_handoff_sdc.txt``).
+
+``flow/path_report.tcl`` (``make path-report``, added after R21 and run on
+its build) times ``scan_en`` and the clear paths on the final database and
+its extraction, one corner a session (``runs/excerpts/r21_path_report.txt``).
+In shift mode ``scan_en`` reaches all 4,980 scan enables, 120 of them clock
+gates, with setup +21.343 ns at slow and hold +0.251 ns at fast. The clear
+paths from ``axi_rst_n``'s synchronizer into ``clk`` have setup +0.790 ns and
+hold +0.382 ns at worst, and those from ``rst_n``'s into ``axi_clk``
++0.514 ns and +1.088 ns.
+
+Not done
+--------
+
+* No clean run of 3098b23 from an empty build folder. R21 reused R18's
+  stages up to routing by content stamp.
+* The four-state run covers the cut clear paths on the RTL only. On R18's
+  final netlist with the kit's cell models its traffic did not get through in
+  6,000 cycles, which was not pursued.
+* The first ECO round still starts 0.44 ns from zero (R18, R21).
