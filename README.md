@@ -9,72 +9,63 @@ neighbors are ready in time. The block is closed as one flat hardened macro,
 `zunyite_imd`, in IHP SG13G2 at 133 MHz, with nine SRAM macros on the SRAM
 release that withdraws the 512x64 macro.
 
-![Routed layout of run R15 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
+![Routed layout of run R21 without fill cells, standard cells colored by unit and the nine SRAM macros outlined](runs/layout.png)
 
-**Status: signed off.** R15 is `make signoff RECORD=--record` from a clean
-checkout of ef8d775 in one go, with an empty build folder and 8 threads: every
-stage to GDS, the hand-off views, the whole sign-off and the project's own
-checks. It ended SIGNOFF PASS with 28 checks passed, and the scan shift
-simulation (eight chains), the four-state run and the routed floorplan check
+**Status: signed off.** R21 is `make signoff RECORD=--record` from a clean
+checkout of 3098b23 with 8 threads. Its build folder held the SRAM release,
+netlist and databases up to routing of R18, a clean run of b3e15ab from an
+empty build folder, with their content stamps. None of their inputs changed
+between the two commits, so make began at the first ECO round and ran every
+later stage to GDS, the hand-off views, the whole sign-off and the project's
+own checks. It ended SIGNOFF PASS
+with 28 checks passed, and the scan shift simulation (eight chains),
+the four-state run, the routed floorplan check and the hand-off SDC check
 passed on its layout. `signoff/pending` is empty. The run record is
-`runs/r15_closure.rst`, the sign-off lines are in
-`runs/excerpts/r15_signoff.txt`, and `runs/signoff.csv` holds R15's figures.
+`runs/r21_closure.rst`, the sign-off lines are in
+`runs/excerpts/r21_signoff.txt`, and `runs/signoff.csv` holds R21's figures.
 
-Release 1.1 (tag `v1.1`) is R15's block. The release bars,
-`signoff run signoff/zunyite_imd.toml --release` on R15's build, passed too:
+Every figure below rests on the kit's own standard-cell Liberty views,
+revision 0.1.4, at the slow, typical and fast corners, in the flow as in
+sign-off. Release 1.1 and the runs before R18 were timed on the OpenROAD
+flow's copy of the views, revision 0.1.3, whose input pins are lighter.
+
+Release 1.2 (tag `v1.2`) is R21's block. The release bars,
+`signoff run signoff/zunyite_imd.toml --release` on R21's build, passed too:
 SIGNOFF PASS with 30 checks passed, among them the lock and the comparison with
-R15's recorded figures (`runs/excerpts/r15_release.txt`).
-
-Two margins of R15 are thin, and any change that moves the routing can turn
-them into misses: setup +0.035 ns at `u_fwd_quant.residual[98]`, and hold
-+0.002 ns at `A_DIN[46]` of the mode memory at the fast corner, where the
-ECO's hold repair counted a placement estimate heavier than the routed wire.
-
-**Release 1.2 is not out yet, and 1.1 stays the signed-off release.** The flow
-at the head of the repository mends both margins: the ECO's setup repair aims
-at +0.12 ns, which brings the weak driver on R15's worst path into its reach,
-and a last ECO round resizes for setup and puts delay cells in front of
-hold-critical pins on the extracted wires. The hand-off constraints are now
-plain SDC for each mode and corner, written from the final database and
-checked on their own (`make check-handoff-sdc`). Trial T12b ran this ECO on
-B16, a clean build of R15's flow, and then finishing, the views and the whole
-sign-off: SIGNOFF PASS with 29 checks passed, with setup +0.137 ns and hold +0.099, +0.081 and
-+0.039 ns at slow, typical and fast (`runs/t12_last_eco_round.rst`). No clean
-run of this flow has finished yet: R16 and R17 were stopped during routing
-when trials showed their flows short, so the closing run of 1.2 is still to
-be made.
+R21's recorded figures (`runs/excerpts/r21_release.txt`).
 
 ## Targets and results
 
-All figures are from R15's sign-off unless the row says otherwise. Timing is
+All figures are from R21's sign-off unless the row says otherwise. Timing is
 at the slow corner with 5% OCV and 250 ps of uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C | +0.035 ns, `u_fwd_quant.residual[98]` | R15, sign-off |
-| Hold | met at every corner, 50 ps uncertainty | +0.088 ns at slow, +0.064 ns at typical, +0.002 ns at fast | R15, sign-off |
-| Clock tree | clock slew 150 ps at typical, port registers within 0.5 ns of the mean | 119.5 ps, 0.456 ns | R15, sign-off |
-| `axi_clk` | 15 ns, synchronous to `clk` | met | R15, sign-off |
-| Scan shift mode | 25 MHz | setup and hold met | R15, sign-off |
-| West pixel stream | input 3.0 ns, ready output 3.0 ns | +2.623 ns input, +2.906 ns ready | R15, sign-off |
-| East coefficient stream | output 3.0 ns | +2.820 ns | R15, sign-off |
-| East reconstructed-pixel stream | output 3.8 ns | +1.962 ns | R15, sign-off |
-| AXI4-Lite | input and output 7.5 ns | +0.998 ns input, +6.101 ns output | R15, sign-off |
-| Slew, capacitance, fanout | the Liberty limits | met; worst 294 fF (limit 300) | R15, sign-off |
-| Static IR drop | 2.5% per rail | 0.083% on VDD (0.995 mV) and 0.057% on VSS at 21.2 mW of workload power | R15, sign-off |
-| DRC and LVS | clean | clean (DRC 3 of 3, LVS 13 of 13 items), SRAMs as the kit's black boxes | R15, sign-off |
-| Antenna | no net over the ratio | met | R15, sign-off |
-| Throughput | 192 cycles per macroblock with five lanes | 192 | R15, sign-off bench, `+test=workload` |
-| Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | R15, sign-off bench and gatesim |
-| Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | R15, sign-off bench and gatesim |
-| Size | about 51,000 instances and 0.84 mm2 of standard cells planned at five lanes (the plan's 32,000 instances were for nine lanes) | 47,351 cells after synthesis, 44,914 without buffers and ties, 4,860 flops, 829,264 um2 of standard cells routed | R15, synthesis and sign-off |
-| Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | die 3,121,311 um2, core 2,464.32 x 1,232.28 um, 52.9% routed | R15, sign-off and `make check-routed` |
-| Coverage | 90% lines and branches | 100% and 100% | R15, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R15, sign-off mutants |
-| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,860 flops | R15, `tests/run_scan_shift.sh` |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C | +0.139 ns, `u_fwd_quant.residual[143]` from `u_mode_sel.diagonal_available` | R21, sign-off |
+| Hold | met at every corner, 50 ps uncertainty | +0.087 ns at slow, +0.072 ns at typical, +0.040 ns at fast | R21, sign-off |
+| Clock tree | clock slew 150 ps at typical, port registers within 0.5 ns of the mean | 123.4 ps, 0.415 ns (`ctx_din_q[45]`, early) | R21, sign-off |
+| `axi_clk` | 15 ns, synchronous to `clk` | met | R21, sign-off |
+| Clear paths into the other clock | timed like any path between the two clocks | from `axi_rst_n` into `clk` setup +0.790 ns and hold +0.382 ns; from `rst_n` into `axi_clk` +0.514 ns and +1.088 ns (worst of the three corners) | R21, own timing of the final database |
+| Scan shift mode | 25 MHz | setup and hold met; `scan_en` timed into all 4,860 scan flops and 120 clock gates, setup +21.343 ns at slow and hold +0.251 ns at fast | R21, sign-off and own timing of the final database |
+| West pixel stream | input 3.0 ns, ready output 3.0 ns | +1.114 ns input (`pix_in_data[3]` to `u_ingest.ready_q`), +2.953 ns ready | R21, sign-off |
+| East coefficient stream | output 3.0 ns | +3.259 ns | R21, sign-off |
+| East reconstructed-pixel stream | output 3.8 ns | +2.218 ns | R21, sign-off |
+| AXI4-Lite | input and output 7.5 ns | +0.907 ns input, +6.128 ns output | R21, sign-off |
+| Slew, capacitance, fanout | the Liberty limits | met; worst capacitance 48.6 fF of 64 fF and slew 0.456 ns of 0.595 ns, both at SRAM pins, fanout 8 of 8 | R21, sign-off |
+| Static IR drop | 2.5% per rail | 0.101% on VDD (1.21 mV) and 0.059% on VSS (0.713 mV) at 21.4 mW of workload power | R21, sign-off |
+| DRC and LVS | clean | clean (DRC 3 of 3, LVS 13 of 13 items), SRAMs as the kit's black boxes | R21, sign-off |
+| Antenna | no net over the ratio | met | R21, sign-off |
+| Throughput | 192 cycles per macroblock with five lanes | 192 | R21, sign-off bench, `+test=workload` |
+| Pair latency | 538 cycles with five lanes | 526, on RTL and on both netlists | R21, sign-off bench and gatesim |
+| Reconstruction loop | 24 cycles with five lanes | 18, on RTL and on both netlists | R21, sign-off bench and gatesim |
+| Size | about 51,000 instances and 0.84 mm2 of standard cells planned at five lanes (the plan's 32,000 instances were for nine lanes) | 47,351 cells after synthesis, 44,914 without buffers and ties, 4,860 flops, 831,218 um2 of standard cells routed | R21, synthesis and sign-off |
+| Outline and utilization | 2:1, 53% at RTL freeze, die at most 3,125,000 um2 | die 3,121,311 um2, core 2,464.32 x 1,232.28 um, 52.9% routed | R21, sign-off and `make check-routed` |
+| Coverage | 90% lines and branches | 100% and 100% | R21, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | R21, sign-off mutants |
+| Scan chains | every flop in one of eight chains, shift at 40 ns | 8 chains pass, 4,860 flops | R21, `tests/run_scan_shift.sh` |
 
 SRAM timing comes from the kit's slow, typical and fast Liberty views of the
-macros. Standard cells are timed with the Liberty views that sign-off reads.
+macros.
 
 ## Layout of the repository
 
@@ -108,6 +99,7 @@ make eco         # timing ECO on the routed database: two rounds, then a last ro
 make finish      # checks, netlist, DEF, LEF, SPEF and GDS
 make views       # hand-off views: a timing model per corner, the parasitics, plain SDC of each mode and corner
 make check-handoff-sdc  # each hand-off SDC read on its own and timed against the project's constraints
+make path-report # scan_en in shift mode and the clear paths into the other clock, on the final block at each corner
 make signoff     # every stage, the views, the whole sign-off and the project's own checks
 make picture     # layout picture of the routed block by unit
 make flow-tests  # the flow's own checks, each on its bad inputs
@@ -120,44 +112,46 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 
 ## Open items
 
-Nothing is open against sign-off for release 1.1, whose figures are R15's.
-Release 1.2 waits for its closing run.
+Nothing is open against sign-off: `signoff/pending` is empty. The items below
+are weaknesses that R21 passes with, and work that was not done.
 
-- Release 1.2 needs one `make signoff RECORD=--record` from a clean checkout of the current flow, then `signoff run signoff/zunyite_imd.toml --release` on its build. The flow's changes since R15 (the ECO's setup aim, its last round and the hand-off SDC) ran only in trials on B16's databases, the last round in T12b through the whole sign-off; two clean runs (R16, R17) were stopped during routing when trials showed their flows short (`runs/t12_last_eco_round.rst`).
-- R15's hold is thin: +0.002 ns at `A_DIN[46]` of the mode memory at the fast corner. The ECO's hold repair times a net that it has tried a move on by its placement estimate (0.125 pF against 0.086 pF extracted there). The last ECO round now puts delay cells in front of such pins on the extracted wires (T12b: +0.039 ns at fast), pending the clean run.
-- R15's setup margin is +0.035 ns at `residual[98]`, behind the sg13g2_nand4_1 that drives `chosen_prediction[44]` 296 um. Fencing the mode selector's decision logic between the lanes and the prediction select was tried four ways and none landed: the placer's own fence diverged (`GPL-0305`), the packed fence with a second placement broke the placed utilization check (55.0%), and the packed fence without it displaced the lane adders (-0.753 ns at placement) (`runs/t10_mode_selector_fence.rst`). The ECO buffers that driver instead once setup repair aims at +0.12 ns, and the neighbor reads behind the 3:1 select then limit setup (T12b: +0.137 ns at `bank_rd_q[8]`), pending the clean run.
-- Estimates before detailed routing stay optimistic. On B16 the routing stage closed to -0.050 ns on global routes and the extraction read -0.227 ns; the global-route estimate of the 20 worst paths is off by +0.051 ns on average and up to 0.375 ns, by net rather than by layer (a weak driver on a heavily coupled wire, short nets that global routing lengthens), so a refit of the layer capacitances did not close the gap and was not adopted. The first ECO round still starts 0.30 ns from its end (`runs/b16_estimates.rst`). Buffering weak drivers in the routing stage was not tried.
-- The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM, and the drop is 0.083% against 2.5%.
-- Layer density was not checked: sign-off judges the kit's density rules only after fill, and the block has no metal or active fill, which the chip's fill provides (R15 and its release run print "density was not checked"). The release run's DRC also left out the kit's extra rules (590 rules run, against 862 in R15's own sign-off, both clean).
-- The routing stage routes a third time when its second antenna check still finds a net over the ratio, as in R14 and R15 (one net, about 12 minutes; `runs/r15_closure.rst`).
+- R21 did not start from an empty build folder. Its synthesis, floorplan, placement, clock tree and routing are R18's, reused by content stamp, and R18 is the clean run of b3e15ab. The commits between b3e15ab and 3098b23 change only the ECO's settings and script, the documents and the records, so a clean run of 3098b23 takes the same path to routing; that run was not made.
+- The cut of the clear paths inside one clock rests on the four-state run, which starts every register without a reset unknown, but runs one stimulus, on the RTL only. On R18's final netlist with the kit's cell models the same run did not get its traffic through in 6,000 cycles, and that was not pursued.
+- Estimates before detailed routing stay optimistic. In R18 the routing stage closed to -0.313 ns on global routes and the extraction read -0.441 ns; the first ECO round then reached +0.115 ns in R21. Buffering weak drivers in the routing stage was not tried.
+- The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM.
+- Layer density was not checked: sign-off judges the kit's density rules only after fill, and the block has no metal or active fill, which the chip's fill provides (R21 prints "density was not checked").
+- The routing stage routes a third time when its second antenna check still finds a net over the ratio, as in R15 and R18 (one net, `runs/r21_closure.rst`).
 
 ## Release
 
-Release 1.1 is tagged `v1.1`. Its flow, RTL, constraints and sign-off
-configuration are those of ef8d775, the commit that R15 checked out, and the
+Release 1.2 is tagged `v1.2`. Its flow, RTL, constraints and sign-off
+configuration are those of 3098b23, the commit that R21 checked out, and the
 later commits up to the tag add only run records, recorded figures, the
-picture, the pin and macro tables and documents. A clean checkout of the tag
-and `make signoff` give R15's layout: every database of R15 equalled R14's or
-trial T9's bit for bit (`runs/r15_closure.rst`).
+picture, the pin and macro tables, the documents and `make path-report`, a
+report that changes no stage. R21's synthesis, floorplan, placement, clock
+tree and routing are R18's, the clean run of b3e15ab, whose inputs 3098b23
+does not change.
 
-`signoff run signoff/zunyite_imd.toml --release` on R15's build folder, in
-the project's tree at e002b30 with R15's recorded figures, ended SIGNOFF PASS
-with 30 checks passed: the lock and the record check passed besides R15's 28.
+`signoff run signoff/zunyite_imd.toml --release` on R21's build folder, in
+the project's tree at 411f00d with R21's recorded figures, ended SIGNOFF PASS
+with 30 checks passed: the lock and the record check passed besides R21's 28.
 Its DRC check did not run the kit's extra rules, which it leaves out of a
-release of over 10,000 cells, and ran 590 rules clean; R15's own sign-off
-ran 862 rules clean (`runs/excerpts/r15_release.txt`).
+release of over 10,000 cells, and ran 590 rules clean; R21's own sign-off
+ran 862 rules clean (`runs/excerpts/r21_release.txt`).
 
 | Result | Run |
 |---|---|
-| Sign-off of the block: SIGNOFF PASS, 28 checks passed, nothing pending | R15 (`make signoff RECORD=--record`) |
-| The flow stops when a view or netlist names the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist: the release step leaves its views out, and synthesis, `make views` and `tests/test_withdrawn_macro.sh` check for it, the test on a bad input that names it | R15 (`make signoff`: the release step, synthesis, the netlist and the views clean of it), and `tests/test_withdrawn_macro.sh` run in R15's checkout on its build (PASS) |
-| Simulation of the synthesized and the final netlists gives the RTL's pair latency (526 cycles) and reconstruction loop (18 cycles) | R15, sign-off gatesim |
+| Sign-off of the block: SIGNOFF PASS, 28 checks passed, nothing pending | R21 (`make signoff RECORD=--record`) |
+| The flow stops when a view or netlist names the withdrawn RM_IHPSG13_1P_512x64_c2_bm_bist: the release step leaves its views out, and synthesis, `make views` and `tests/test_withdrawn_macro.sh` check for it, the test on a bad input that names it | R18 and R21 (`make signoff`: the release step, synthesis, the netlist and the views clean of it), and `tests/test_withdrawn_macro.sh` run in R21's checkout on its build (PASS) |
+| Simulation of the synthesized and the final netlists gives the RTL's pair latency (526 cycles) and reconstruction loop (18 cycles) | R21, sign-off gatesim |
 
-Release 1.0 (tag `v1.0`) was the routed block of R13, which missed setup by
-0.006 ns, hold by 0.016 ns and capacitance by 3.2 fF and was not signed off
-(`runs/r13_closure.rst`).
+Release 1.1 (tag `v1.1`) was R15's block. It signed off with setup
++0.035 ns and hold +0.002 ns, timed on the Liberty revision 0.1.3
+(`runs/r15_closure.rst`). Release 1.0 (tag `v1.0`) was the routed block of
+R13, which missed setup by 0.006 ns, hold by 0.016 ns and capacitance by
+3.2 fF and was not signed off (`runs/r13_closure.rst`).
 
 The hand-off views, the pin and macro tables and the bank map are described
 in the integration notes. `make views` builds the views, among them plain SDC
 of each mode and corner written from the final database, and
-`make handoff-tables` the tables, which were last written from R15.
+`make handoff-tables` the tables, which were last written from R21.
