@@ -228,8 +228,17 @@ hold +0.382 ns at worst, and those from ``rst_n``'s into ``axi_clk``
 Not done
 --------
 
-* No clean run of 3098b23 from an empty build folder. R21 reused R18's
-  stages up to routing by content stamp.
+* R22, ``make signoff RECORD=--record`` from a clean checkout of c5c9e44
+  (the flow of 3098b23) with an empty build folder and 8 threads, repeated
+  every database of R18 and R21 bit for bit by MD5: the netlist, the
+  floorplan, placement, clock tree and routing databases, the three ECO
+  rounds' databases, the final database, netlist and DEF. Its GDS has the
+  same size and differs from R21's in 2,184 bytes from the first record on,
+  which holds the time of writing; it was not compared shape by shape. R22
+  was stopped while writing the views, to land before the session's end, so
+  its own sign-off did not run. Stage times: synthesis 39 s, floorplan 10 s,
+  placement 184 s, clock trees 390 s, routing 1,527 s, ECO rounds 695, 686
+  and 345 s, finishing 135 s.
 * The four-state run covers the cut clear paths on the RTL only. On R18's
   final netlist with the kit's cell models its traffic did not get through in
   6,000 cycles, which was not pursued.

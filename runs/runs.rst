@@ -460,3 +460,13 @@ run used, and the flow's commit where it matters.
      - 0
      - 831,218
      - r21_closure.rst
+   * - R22 clean checkout
+     - c5c9e44
+     - finishing (every database equal to R21's), stopped in the views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r21_closure.rst

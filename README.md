@@ -115,7 +115,7 @@ thread count of every OpenROAD stage (8 by default), so that runs repeat.
 Nothing is open against sign-off: `signoff/pending` is empty. The items below
 are weaknesses that R21 passes with, and work that was not done.
 
-- R21 did not start from an empty build folder. Its synthesis, floorplan, placement, clock tree and routing are R18's, reused by content stamp, and R18 is the clean run of b3e15ab. The commits between b3e15ab and 3098b23 change only the ECO's settings and script, the documents and the records, so a clean run of 3098b23 takes the same path to routing; that run was not made.
+- R21 did not start from an empty build folder. R22, `make signoff RECORD=--record` from a clean checkout of c5c9e44 with an empty build folder and 8 threads, gave the same netlist and the same floorplan, placement, clock tree, routing, ECO and final databases as R18 and R21 bit for bit (MD5 of each file), and the same final netlist and DEF. Its GDS has the same size and differs from R21's in 2,184 bytes from the first record on, which holds the time of writing; it was not compared shape by shape. R22 was stopped while writing the views, so its own sign-off did not run (`runs/r21_closure.rst`).
 - The cut of the clear paths inside one clock rests on the four-state run, which starts every register without a reset unknown, but runs one stimulus, on the RTL only. On R18's final netlist with the kit's cell models the same run did not get its traffic through in 6,000 cycles, and that was not pursued.
 - Estimates before detailed routing stay optimistic. In R18 the routing stage closed to -0.313 ns on global routes and the extraction read -0.441 ns; the first ECO round then reached +0.115 ns in R21. Buffering weak drivers in the routing stage was not tried.
 - The core grid has no Metal5 straps over the standard cells (the requirements put the grid on Metal5 and TopMetal1). In this kit Metal5 runs parallel to the Metal1 rails, and a trial grid with core straps on Metal5 left rails unconnected (`PDN-0179`), as the specification explains. Metal5 carries straps over every SRAM.
